@@ -1,0 +1,231 @@
+=============================
+PARAGONITE-L2RE design review
+=============================
+
+Before design work began, the plan was given with the requirements to
+reviewers who had no part in it. Each worked concrete cases through one kind of
+failure (ordinary operation, limits and mode changes, and the budgets) and
+reported only faults that a case could show. The plan was then fixed as the
+tables say, and the specification holds the fixed rules. Each finding names the
+bench run, model or script that covers it.
+
+The bench runs are given by their ``test=`` names. ``make model`` runs the two
+protocol models. The four-state reset check and the utilisation script are the
+project's own scripts of those names.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Release R1 completes on its last marker, while partition 0 still holds a
+       copy of R1's epoch for two more cycles and stamps an early flush of page
+       P with it. The flush is counted in a release that has already
+       completed, and R2, accepted before P was displaced, never waits for it.
+     - serious
+     - The top labels each record when the merge takes it, with the oldest
+       release whose marker from that partition is still to come, or else the
+       open epoch. Partitions carry no epoch.
+     - ``test=review`` (early flush around the last marker with a later
+       release outstanding), ``make model``
+   * - 2
+     - With all four epochs held, every early flush is labelled with the epoch
+       that the next release would take, which is the oldest outstanding one.
+       A stream of new-page stores then keeps that release from completing, and
+       ``rel_ready`` stays low.
+     - serious
+     - A release is accepted only while two epochs are free, so the open epoch
+       belongs to no outstanding release.
+     - ``test=review`` (three releases outstanding, slow dones, continuous
+       new-page stores), ``make model``
+   * - 3
+     - The victim buffer is full for lack of credit, and store S waits in the
+       input register when a release arrives. The first pass emits the buffers
+       but not S, which later fills a way with the new stamp that the scope
+       walk skips.
+     - serious
+     - The first pass also emits a waiting store as a one-segment record. The
+       store still allocates afterwards.
+     - ``test=review`` (no credit, full victim buffer, store waiting),
+       ``make model``
+   * - 4
+     - 256 single-segment stores to 256 consecutive pages leave 240 sets of
+       one segment each. A read and a clearing write per set give one request
+       per two cycles, about 511 cycles against 256 + 40.
+     - serious
+     - A set that the walk empties is cleared only in the set-dirty vector, and
+       a row is written back only when a way stays. The walker reads one set
+       per cycle.
+     - ``test=workload`` (``release_overhead_cycles`` on a sparse scope
+       release)
+   * - 5
+     - A migration of one page in set 255, with sets 0 to 254 marked by other
+       pages, walks 510 cycles before its record. Counted step by step, the
+       partition also needs 7 cycles to its first record where the budget
+       gives 5.
+     - serious
+     - The search is masked to the command's set window and starts in the
+       command's first cycle beside the first pass. Each marked set of the
+       window that holds only pages out of range costs one cycle, which the
+       specification states as the limit of the 16-cycle bound for ranges.
+     - ``test=range`` (single-page migration with 255 other sets marked, range
+       with aliasing sets)
+   * - 6
+     - The last record of R1 (segments 3 and 9) leaves the queued count when
+       it enters the issue stage. Segment 3 issues and is done before the next
+       credit, both counters read zero, and R1 completes before segment 9 is
+       issued.
+     - serious
+     - The queued count is decremented when a record's last request leaves.
+     - ``test=review`` (multi-segment last record, one credit at a time,
+       immediate done), ``make model``
+   * - 7
+     - The platform's models of both SRAMs OR each write into the row. A first
+       fill leaves every 0 bit unknown, a clearing write clears nothing, and
+       the queue's second lap corrupts its pages.
+     - serious
+     - Each SRAM has the project's own overwrite model, unknown until written,
+       named as the macro's model for sign-off.
+     - every bench run, ``test=review`` (queue lapped twice), the four-state
+       reset check
+   * - 8
+     - With the queue full, each freed output slot goes to a new record and
+       the oldest records in the SRAMs are never read. In the merge, a head in
+       set 250 loses almost every cycle to three partitions that stream lower
+       sets, and its marker waits behind it.
+     - serious
+     - The queue is first in, first out, with the output buffer fed directly
+       only while the SRAMs are empty and a read winning the port when a slot
+       is free. A merge head that has lost eight selections in a row is taken
+       first.
+     - ``test=credit`` (starvation, then credit with skewed traffic, bounded
+       wait for every record and marker)
+   * - 9
+     - A main reset alone with six requests outstanding lets the tag
+       pipeline's six dones drive a counter below zero, so that epoch never
+       completes again. Credits granted in the first cycles after reset are
+       lost. The ring input takes frames while its domain is in reset.
+     - serious
+     - The registered output ``wb_link_up`` rises in the first cycle after the
+       main reset. Credits and dones count only while it is high, and none are
+       sent for requests from before the reset. Counters never go below zero
+       and count an error instead. Every ring hop has valid and ready.
+     - ``test=reset_main``, ``test=reset_ring``, each with an access in the
+       first cycle after the reset ends
+   * - 10
+     - New pages at a 16 MB stride all fall into one set, and so do their
+       round-robin victims. With reads blocked until the write lands, updates
+       take three cycles and the port falls to one new page per three cycles.
+     - serious
+     - The merged row of a write in flight is forwarded to the next update of
+       the same set, which skips its read.
+     - ``test=workload`` (``store_new_page_rate_pct`` on a same-set stride and
+       on spread pages)
+   * - 11
+     - Entry 7 (page P) is emitted and cleared in the same cycle in which a
+       store to P hits it. If the clear wins, that bit is lost for every later
+       release.
+     - minor
+     - The first pass clears only the bits that it emitted and keeps the
+       incoming store's bit.
+     - ``test=review`` (store hitting the entry being emitted)
+   * - 12
+     - 2,900 um2 of cells in a 60 x 120 um core less 2,107 um2 of macros is
+       56.9%, and a depth of 24 adds about 274 um2 of scan flops.
+     - minor
+     - The core is sized from the first synthesis at the chosen depth, about
+       61 x 120 um for 2,900 um2.
+     - the utilisation script on the placed and the final partition
+
+The reviewers also checked and found sound the address fields and widths
+(tag row 47 of 64 bits, queue entry 99 of 128), the SRAM sizes and pin edges
+against the LEF, the orientations, the one-bit epoch stamp for serialised scope
+walks, the coalescing-buffer path at about 650 ps, the top outline and pin
+counts, the split of the drop limit, and the nine scan chains with their
+lock-up latches. They estimated the four-way merge loop at about 967 ps in RVT,
+which makes it the first path to watch in revision B0.
+
+Second review
+=============
+
+A second reading of the plan and the requirements gave five more cases. The
+protocol models' counterexamples are replayed by ``test=counterexample``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - status
+   * - 1
+     - A scope release toggles the epoch bit. One cycle before the command
+       arrives, the summary update reads unmarked set 3 for a displaced page
+       with old stores. The search samples the vector, finds set 40 and moves
+       up. Two cycles later the update fills set 3 with the old stamp and
+       marks it, but the walker never comes back, and the first pass no longer
+       holds the page. The release completes without it, and the next scope
+       release takes the way for new.
+     - serious
+     - A set is marked when its update is issued, and no update is issued from
+       the command's first cycle until the first pass ends. A fill's stamp is
+       taken at issue.
+     - fix in the plan; test in ``test=late_review``, ``make model``
+   * - 2
+     - During a scope walk the walker reads set 9, which holds only page P
+       with the old stamp. The update then reads set 9 to add segment 5 of P.
+       The walker emits P and clears the mark without a write, so no
+       forwarding applies. The update hits P in its stale row and writes it
+       back, but the set stays unmarked and segment 5 is never written back.
+     - serious
+     - The walker's emptying of a set counts as a write in flight. An update
+       that has read the set receives an empty row, fills with the current
+       stamp, and its mark overrides the walker's clear.
+     - fix in the plan; test in ``test=late_review``, ``make model``
+   * - 3
+     - With no credit, store A to a new page waits in the input register.
+       Because ``st_ready`` is registered, store B is accepted in the next
+       cycle and has no place. A second register alone does not help, because
+       the first pass emits only one waiting store, and B allocates after the
+       pass without a request.
+     - serious
+     - The store input has two registers, and the first pass emits both
+       waiting stores. Neither allocates between the start of the pass and its
+       own emission.
+     - fix in the plan; test in ``test=late_review``, ``make model``
+   * - 4
+     - A migration emits entry 5 (page P, segment 1) in the same cycle in
+       which a store to segment 2 of P hits it. The new bit is kept, but the
+       migration frees the entry, so the bit sits in an invalid entry that no
+       pass emits and the next allocation overwrites.
+     - serious
+     - A migration frees an entry only if no store merges into it in that
+       cycle. Otherwise the entry stays valid with only the new bit.
+     - fix in the plan; test in ``test=late_review``, ``make model``
+   * - 5
+     - On one sub-bank with a 16-entry buffer, page P's 64 segments are stored,
+       P is displaced into the summary by 16 other pages, and its 64 segments
+       are stored again. With 80 dirty segments the release may take 120
+       cycles, but the first pass emits P and 15 pages (79 requests) and the
+       walker emits P again and the displaced page (65), so 144 requests
+       leave. Sixteen such pages add 1,024 cycles. A page held in one
+       sub-bank's buffer and another's summary can also be requested twice.
+       Tests on fresh pages pass.
+     - serious
+     - None in this revision. Joining the records needs the first pass and
+       the walk to run together in set and tag order, or a merge that holds a
+       page until every partition has passed it. Every covered segment is
+       still requested, so release ordering holds, and only the D + 40 bound
+       is broken.
+     - open, a known weakness stated in the specification; measured in
+       ``test=late_review``
