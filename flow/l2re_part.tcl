@@ -1,0 +1,50 @@
+# Partition layout settings
+
+# Floorplan
+# The first synthesis placed 3,360 um2 of cells and taps against the estimate of 2,900, so the core grows
+# from 61 x 120 um to 65 x 131 um. With about 8% more for the tree and repair, the cells then fill 56% of
+# the 6,410 um2 outside the two SRAMs, in an outline of about 1:2.
+set core_size {65.0 131.0}
+set core_margin 1.08
+set site asap7sc7p5t
+set target_utilisation 56
+
+# Macros
+set bitmap_master fakeram_256x128
+set tag_master fakeram_256x64
+# Raise both SRAMs off the south band, which holds the store input and the coalescing buffer.
+set macro_south_band 22.0
+set macro_halo {2.16 1.08}
+
+# Pins
+set south_pins {st_*}
+set north_pins {cmd_* rec_* ring_* scan_* clk rst_n ring_rst_n node_id*}
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_row_min_width 14.0
+
+# Power grid
+set supply_pin_layer M6
+set rail_width 0.018
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+
+# Routing layers
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# Scan
+set scan_main_chains 8
+set scan_ring_chain_index 8
+set scan_flop_pairs {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set lockup_master DLLx1_ASAP7_75t_R
+set scan_tail {port scan_out}
+
+# Placement
+set place_density 0.62
+set dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set setup_margin 0

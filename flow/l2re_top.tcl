@@ -1,0 +1,58 @@
+# Top layout settings
+
+# Floorplan
+# The four partitions stand in a row about 2 um above the south edge with channels of about 5 um, and the
+# strip above them holds the top's own logic and its two queue SRAMs. The die's width follows from the row.
+set die_height 190.0
+set core_margin 1.08
+set site asap7sc7p5t
+set partition_master l2re_part
+set partition_gap_south 2.0
+set partition_channel 5.0
+set partition_channel_max 10.0
+# Snap partitions to 0.432 um in x (M5 track pitch and site width) and 2.16 um in y (rows and M4 tracks),
+# so that their pins stay on the top's tracks.
+set partition_grid {0.432 2.16}
+
+# Macros
+set queue_master fakeram_256x64
+# Keep room between the two queue SRAMs for the four-way merge.
+set merge_width 40.0
+set macro_halo {2.16 1.08}
+
+# Pins
+set north_pins {rel_* cmp_* wb_* clk rst_n scan_*}
+set east_pins {ring_*}
+set store_prefixes {st0_ st1_ st2_ st3_}
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_row_min_width 14.0
+
+# Power grid
+set supply_pin_layer M7
+set rail_width 0.018
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set strap_m7 {-width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0}
+set m6_m7_cut_pitch 0.078
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Scan
+set scan_main_chains 8
+set scan_ring_chain_index 8
+set scan_flop_pairs {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set lockup_master DLLx1_ASAP7_75t_R
+# The top's segment of each chain runs from its scan_in port into partition 0.
+set scan_tail {pin u_part0 scan_in}
+
+# Placement
+set place_density 0.55
+set dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set setup_margin 0
