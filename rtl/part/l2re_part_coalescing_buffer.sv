@@ -1,0 +1,179 @@
+// Coalescing buffer
+module l2re_part_coalescing_buffer
+  import l2re_pkg::*;
+#(
+  parameter int CB_DEPTH = 16
+) (
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            scan_en,
+  input  logic                            head_valid,
+  input  logic [PAGE_W-1:0]               head_page,
+  input  logic [SEGMENT_W-1:0]            head_segment,
+  input  logic                            head_pending,
+  output logic                            head_consume,
+  output logic                            head_miss,
+  input  logic                            hold,
+  input  logic                            pass_start,
+  input  logic                            pass_scope,
+  input  logic                            pass_migrate,
+  input  logic [PAGE_W-1:0]               pass_first,
+  input  logic [PAGE_W-1:0]               pass_last,
+  input  logic [CB_DEPTH-1:0]             emit,
+  output logic [CB_DEPTH-1:0]             pending,
+  output logic [CB_DEPTH-1:0][PAGE_W-1:0] entry_page,
+  output logic [CB_DEPTH-1:0][MAP_W-1:0]  entry_map,
+  input  logic                            victim_room,
+  output logic                            victim_push,
+  output logic [PAGE_W-1:0]               victim_page,
+  output logic [MAP_W-1:0]                victim_map,
+  output logic                            allocation,
+  output logic [4:0]                      valid_count
+);
+
+  localparam int POINTER_W = 5;
+
+  logic [CB_DEPTH-1:0]             entry_valid_q;
+  logic [CB_DEPTH-1:0]             pending_q;
+  logic [POINTER_W-1:0]            pointer_q;
+
+  logic [CB_DEPTH-1:0]             hit;
+  logic [CB_DEPTH-1:0]             merge_select;
+  logic [CB_DEPTH-1:0]             allocate_select;
+  logic [CB_DEPTH-1:0]             in_range;
+  logic [CB_DEPTH-1:0]             entry_enable;
+  logic [CB_DEPTH-1:0]             entry_clock;
+  logic [CB_DEPTH-1:0][PAGE_W-1:0] page_next;
+  logic [CB_DEPTH-1:0][MAP_W-1:0]  map_next;
+  logic [MAP_W-1:0]                segment_bit;
+  logic                            any_hit;
+  logic                            may_consume;
+  logic                            merge;
+  logic                            allocate;
+  logic                            candidate_dirty;
+
+  assign segment_bit = MAP_W'(1) << head_segment;
+  assign pending = pending_q;
+
+  // Compare the head store with every entry
+  always_comb begin
+    for (int i = 0; i < CB_DEPTH; i++) begin
+      hit[i] = entry_valid_q[i] & (entry_page[i] == head_page);
+    end
+  end
+
+  assign any_hit = |hit;
+  assign head_miss = head_valid & ~any_hit;
+
+  // Read out the round-robin candidate
+  always_comb begin
+    victim_page = '0;
+    victim_map = '0;
+    candidate_dirty = 1'b0;
+    for (int i = 0; i < CB_DEPTH; i++) begin
+      if (pointer_q == POINTER_W'(i)) begin
+        victim_page = entry_page[i];
+        victim_map = entry_map[i];
+        candidate_dirty = entry_valid_q[i] & (|entry_map[i]);
+      end
+    end
+  end
+
+  // Merge or allocate the head store
+  // A clean candidate is overwritten without a victim, since it holds no bit.
+  assign may_consume = head_valid & ~head_pending & ~pass_start;
+  assign merge = may_consume & any_hit;
+  assign allocate = may_consume & ~any_hit & ~hold & (~candidate_dirty | victim_room);
+  assign head_consume = merge | allocate;
+  assign victim_push = allocate & candidate_dirty;
+  assign allocation = allocate;
+
+  always_comb begin
+    for (int i = 0; i < CB_DEPTH; i++) begin
+      merge_select[i] = merge & hit[i];
+      allocate_select[i] = allocate & (pointer_q == POINTER_W'(i));
+    end
+  end
+
+  // Check every entry against the release range
+  always_comb begin
+    for (int i = 0; i < CB_DEPTH; i++) begin
+      in_range[i] = pass_scope | ((entry_page[i] >= pass_first) & (entry_page[i] <= pass_last));
+    end
+  end
+
+  // Form the next page and map of every entry
+  // An emitted entry keeps only the bit of a store that merges in the same cycle.
+  always_comb begin
+    for (int i = 0; i < CB_DEPTH; i++) begin
+      entry_enable[i] = merge_select[i] | allocate_select[i] | emit[i];
+      if (allocate_select[i]) begin
+        page_next[i] = head_page;
+        map_next[i] = segment_bit;
+      end else begin
+        page_next[i] = entry_page[i];
+        map_next[i] = (emit[i] ? '0 : entry_map[i]) | (merge_select[i] ? segment_bit : '0);
+      end
+    end
+  end
+
+  // Update valid and pending flags and the victim pointer
+  // A migration frees an emitted entry only when no store merges into it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid_q <= '0;
+      pending_q <= '0;
+      pointer_q <= '0;
+    end else begin
+      for (int i = 0; i < CB_DEPTH; i++) begin
+        if (allocate_select[i]) begin
+          entry_valid_q[i] <= 1'b1;
+        end else if (emit[i] && pass_migrate && !merge_select[i]) begin
+          entry_valid_q[i] <= 1'b0;
+        end
+        if (pass_start) begin
+          pending_q[i] <= entry_valid_q[i] & (|entry_map[i]) & in_range[i];
+        end else if (emit[i]) begin
+          pending_q[i] <= 1'b0;
+        end
+      end
+      if (allocate) begin
+        if (pointer_q == POINTER_W'(CB_DEPTH - 1)) begin
+          pointer_q <= '0;
+        end else begin
+          pointer_q <= pointer_q + 1'b1;
+        end
+      end
+    end
+  end
+
+  // Store page and map behind one clock gate per entry
+  for (genvar i = 0; i < CB_DEPTH; i++) begin : g_entry
+    logic [PAGE_W-1:0] page_q;
+    logic [MAP_W-1:0]  map_q;
+
+    l2re_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (entry_enable[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock[i])
+    );
+
+    always_ff @(posedge entry_clock[i]) begin
+      page_q <= page_next[i];
+      map_q <= map_next[i];
+    end
+
+    assign entry_page[i] = page_q;
+    assign entry_map[i] = map_q;
+  end
+
+  // Count valid entries
+  always_comb begin
+    valid_count = '0;
+    for (int i = 0; i < CB_DEPTH; i++) begin
+      valid_count = valid_count + 5'(entry_valid_q[i]);
+    end
+  end
+
+endmodule

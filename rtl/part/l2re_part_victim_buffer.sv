@@ -1,0 +1,92 @@
+// Victim buffer
+module l2re_part_victim_buffer
+  import l2re_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+  input  logic                     push,
+  input  logic [PAGE_W-1:0]        push_page,
+  input  logic [MAP_W-1:0]         push_map,
+  output logic                     room,
+  input  logic                     pop,
+  output logic                     head_valid,
+  output logic [PAGE_W-1:0]        head_page,
+  output logic [MAP_W-1:0]         head_map,
+  input  logic                     pass_start,
+  input  logic                     pass_scope,
+  input  logic [PAGE_W-1:0]        pass_first,
+  input  logic [PAGE_W-1:0]        pass_last,
+  input  logic [1:0]               emit,
+  output logic [1:0]               pending,
+  output logic [1:0][PAGE_W-1:0]   slot_page,
+  output logic [1:0][MAP_W-1:0]    slot_map
+);
+
+  logic [1:0] slot_valid_q;
+  logic [1:0] pending_q;
+  logic [1:0] push_select;
+  logic [1:0] pop_select;
+  logic [1:0] in_range;
+  logic [1:0] slot_clock;
+
+  assign room = ~(slot_valid_q[0] & slot_valid_q[1]);
+  assign pending = pending_q;
+
+  // Push into the lowest free slot, pop the lowest full one
+  assign push_select[0] = push & ~slot_valid_q[0];
+  assign push_select[1] = push & slot_valid_q[0];
+  assign pop_select[0] = pop & slot_valid_q[0];
+  assign pop_select[1] = pop & ~slot_valid_q[0];
+
+  assign head_valid = slot_valid_q[0] | slot_valid_q[1];
+  assign head_page = slot_valid_q[0] ? slot_page[0] : slot_page[1];
+  assign head_map = slot_valid_q[0] ? slot_map[0] : slot_map[1];
+
+  // Check both slots against the release range
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      in_range[k] = pass_scope | ((slot_page[k] >= pass_first) & (slot_page[k] <= pass_last));
+    end
+  end
+
+  // Update valid and pending flags
+  // An emitted victim is freed, because its bits now leave as a record.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid_q <= '0;
+      pending_q <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        slot_valid_q[k] <= push_select[k] | (slot_valid_q[k] & ~pop_select[k] & ~emit[k]);
+        if (pass_start) begin
+          pending_q[k] <= slot_valid_q[k] & in_range[k];
+        end else if (emit[k]) begin
+          pending_q[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Store each slot behind its own clock gate
+  for (genvar k = 0; k < 2; k++) begin : g_slot
+    logic [PAGE_W-1:0] page_q;
+    logic [MAP_W-1:0]  map_q;
+
+    l2re_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (push_select[k]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock[k])
+    );
+
+    always_ff @(posedge slot_clock[k]) begin
+      page_q <= push_page;
+      map_q <= push_map;
+    end
+
+    assign slot_page[k] = page_q;
+    assign slot_map[k] = map_q;
+  end
+
+endmodule
