@@ -1,0 +1,59 @@
+# Top level l2re_top: implementation side of the sign-off
+include = "signoff/l2re_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/l2re_top/synth.v"
+def = "build/l2re_top/final/l2re_top.def"
+gds = "build/l2re_top/final/l2re_top.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "l2re_part"
+lef = "build/l2re_part/views/l2re_part.lef"
+gds = "build/l2re_part/final/l2re_part.gds"
+lib = { slow = "build/l2re_part/views/l2re_part_slow.lib", typical = "build/l2re_part/views/l2re_part_typical.lib", fast = "build/l2re_part/views/l2re_part_fast.lib" }
+report = "build/signoff/l2re_part/report.json"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/l2re_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/l2re_top.sdc"]
+
+# Clock-domain crossings of the ring bridge
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside resets, asserted asynchronously and released through the reset synchronisers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_bridge.request", "u_ring_node.u_bridge.acknowledge", "u_ring_node.u_bridge.main_ready"]
+reason = "four-phase request and acknowledge of the ring bridge, and the main domain's ready level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.*"]
+reason = "frame fields held while the request is open, and read data held while the acknowledge is high"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lock-up latches are added after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "lock-up latches where a scan chain changes clock tree"
