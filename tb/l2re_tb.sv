@@ -1,0 +1,1753 @@
+// Release engine top-level testbench
+`timescale 1ns/1ps
+
+module l2re_tb;
+
+  import l2re_pkg::*;
+  import l2re_ref_model::*;
+
+  // Clocks and resets
+  real period_ns;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+
+  // Store ports
+  logic [3:0] st_valid = '0;
+  logic [ADDR_W-1:0] st_addr [4];
+  wire [3:0] st_ready;
+
+  // Release commands and completions
+  logic rel_valid = 1'b0;
+  logic [1:0] rel_op = '0;
+  logic [PAGE_W-1:0] rel_first = '0;
+  logic [PAGE_W-1:0] rel_last = '0;
+  logic [REL_TAG_W-1:0] rel_tag = '0;
+  wire rel_ready;
+  wire cmp_valid;
+  wire [REL_TAG_W-1:0] cmp_tag;
+  logic cmp_ready = 1'b1;
+
+  // Writeback link
+  wire wb_valid;
+  wire [WB_SEG_W-1:0] wb_seg;
+  wire [3:0] wb_banks;
+  wire [EPOCH_W-1:0] wb_epoch;
+  wire wb_link_up;
+  logic wb_credit = 1'b0;
+  logic wb_done = 1'b0;
+  logic [EPOCH_W-1:0] wb_done_epoch = '0;
+
+  // Register ring and scan
+  logic ring_in_valid = 1'b0;
+  logic [RING_W-1:0] ring_in_data = '0;
+  wire ring_in_ready;
+  wire ring_out_valid;
+  wire [RING_W-1:0] ring_out_data;
+  logic ring_out_ready = 1'b1;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  wire [SCAN_CHAINS-1:0] scan_out;
+
+  l2re_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .st0_valid      (st_valid[0]),
+    .st0_addr       (st_addr[0]),
+    .st0_ready      (st_ready[0]),
+    .st1_valid      (st_valid[1]),
+    .st1_addr       (st_addr[1]),
+    .st1_ready      (st_ready[1]),
+    .st2_valid      (st_valid[2]),
+    .st2_addr       (st_addr[2]),
+    .st2_ready      (st_ready[2]),
+    .st3_valid      (st_valid[3]),
+    .st3_addr       (st_addr[3]),
+    .st3_ready      (st_ready[3]),
+    .rel_valid      (rel_valid),
+    .rel_op         (rel_op),
+    .rel_first      (rel_first),
+    .rel_last       (rel_last),
+    .rel_tag        (rel_tag),
+    .rel_ready      (rel_ready),
+    .cmp_valid      (cmp_valid),
+    .cmp_tag        (cmp_tag),
+    .cmp_ready      (cmp_ready),
+    .wb_valid       (wb_valid),
+    .wb_seg         (wb_seg),
+    .wb_banks       (wb_banks),
+    .wb_epoch       (wb_epoch),
+    .wb_link_up     (wb_link_up),
+    .wb_credit      (wb_credit),
+    .wb_done        (wb_done),
+    .wb_done_epoch  (wb_done_epoch),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_in_ready  (ring_in_ready),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_ready (ring_out_ready),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // Build the reference model
+  l2re_scoreboard sb = new();
+  l2re_link_model link = new();
+
+  typedef struct {
+    logic [1:0] op;
+    logic [PAGE_W-1:0] first;
+    logic [PAGE_W-1:0] last;
+    logic [REL_TAG_W-1:0] tag;
+  } command_t;
+
+  typedef struct {
+    int number;
+    logic [RING_W-1:0] frame;
+    bit main_clean;
+    bit main_in_reset;
+    int main_resets;
+    longint ring_cycle;
+    bit alone;
+  } ring_expect_t;
+
+  string test_name;
+  int seed = 1;
+  bit trace = 1'b0;
+  longint cycle = 0;
+  longint watchdog_cycles = 60000;
+  int error_stop = 1;
+  bit main_started = 1'b0;
+  bit ring_started = 1'b0;
+
+  // Driver state, main domain
+  logic [ADDR_W-1:0] store_queue [4][$];
+  bit [3:0] store_taken = '0;
+  int store_idle_percent [4] = '{default: 0};
+  command_t rel_queue [$];
+  bit rel_taken = '0;
+  bit rel_pause = '0;
+  int cmp_ready_percent = 100;
+  int next_tag = 0;
+  int main_reset_left = 0;
+  int main_resets = 0;
+  longint reset_release_cycle = -1;
+  int reset_edges = 0;
+  int main_up_cycles = 0;
+  bit main_up = '0;
+  bit link_seen = '0;
+  int link_rise_cycles = -1;
+  int done_driven_id = -1;
+  bit credit_while_down = '0;
+  bit done_while_down = '0;
+  int bogus_done_request = -1;
+  bit cmp_hold = '0;
+  logic [REL_TAG_W-1:0] cmp_hold_tag = '0;
+
+  // Measurement
+  bit measure_on = '0;
+  longint accept_log [4][$];
+  logic [PAGE_W-1:0] watch_page = '0;
+  bit watch_on = '0;
+  int watch_requests = 0;
+  longint watch_first_cycle = 0;
+  int stall_cycles [4] = '{default: 0};
+
+  // Ring state
+  logic [RING_W-1:0] ring_send_queue [$];
+  int ring_send_number [$];
+  ring_expect_t ring_expect [$];
+  logic [RING_W-1:0] ring_result [int];
+  bit ring_lost [int];
+  int ring_next_number = 0;
+  bit ring_taken = '0;
+  int ring_out_ready_percent = 100;
+  int ring_reset_left = 0;
+  int ring_reset_edges = 0;
+  bit ring_out_hold = '0;
+  logic [RING_W-1:0] ring_out_hold_data = '0;
+  int ring_accepted = 0;
+  longint ring_cycle = 0;
+
+  // Main clock from the plusarg, ring clock at 5 ns
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0416;
+    end
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  initial begin
+    #0.37;
+    forever begin
+      #2.5 ring_clk = ~ring_clk;
+    end
+  end
+
+  function automatic logic [PAGE_W-1:0] page_at(int tag, int set);
+    return {tag[TAG_W-1:0], set[SET_W-1:0]};
+  endfunction
+
+  function automatic logic [ADDR_W-1:0] sector(logic [PAGE_W-1:0] page, int segment);
+    logic [4:0] offset;
+    offset = 5'($urandom);
+    return {page, segment[SEGMENT_W-1:0], offset};
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    if (!condition) begin
+      sb.fail(message);
+    end
+  endfunction
+
+  // Sample the main-domain ports
+  always @(posedge clk) begin
+    cycle++;
+    sb.now = cycle;
+    link.now = cycle;
+    if (cycle > watchdog_cycles) begin
+      $display("BENCH FAIL watchdog: test %s still running after %0d cycles", test_name, cycle);
+      $finish;
+    end
+    if (!rst_n) begin
+      reset_edges++;
+      if (reset_edges > 1) begin
+        check(st_ready == 4'd0, $sformatf("st_ready %b during main reset", st_ready));
+        check(!rel_ready, "rel_ready during main reset");
+        check(!cmp_valid, "cmp_valid during main reset");
+        check(!wb_valid, "wb_valid during main reset");
+        check(!wb_link_up, "wb_link_up during main reset");
+      end
+      store_taken = '0;
+      rel_taken = 1'b0;
+      cmp_hold = 1'b0;
+      main_up_cycles = 0;
+      main_up = 1'b0;
+    end else if (main_started) begin
+      reset_edges = 0;
+      main_up_cycles++;
+      if (main_up_cycles > 8) begin
+        main_up = 1'b1;
+      end
+      sample_main();
+    end
+    if (sb.errors >= error_stop) begin
+      $display("BENCH FAIL test %s stopped after %0d errors", test_name, sb.errors);
+      $finish;
+    end
+  end
+
+  task automatic sample_main();
+    int id;
+
+    // Check the link restart
+    if (wb_link_up && !link_seen) begin
+      link_seen = 1'b1;
+      link_rise_cycles = int'(cycle - reset_release_cycle);
+      $display("cycle %0d: wb_link_up rose %0d cycles after rst_n", cycle, link_rise_cycles);
+    end
+    if (!wb_link_up && link_seen) begin
+      sb.fail("wb_link_up fell outside a main reset");
+    end
+    sb.link_up = wb_link_up;
+
+    // Check completions in command order
+    if (cmp_hold && (!cmp_valid || cmp_tag != cmp_hold_tag)) begin
+      sb.fail("cmp_valid or cmp_tag changed before cmp_ready");
+    end
+    if (cmp_valid) begin
+      sb.completion_valid(cmp_tag);
+    end
+    if (cmp_valid && cmp_ready) begin
+      if (trace) begin
+        $display("cycle %0d: completion tag %0d", cycle, cmp_tag);
+      end
+      sb.completion_taken();
+    end
+    cmp_hold = cmp_valid && !cmp_ready;
+    cmp_hold_tag = cmp_tag;
+
+    // Score the requests
+    if (wb_valid) begin
+      if (trace) begin
+        $display("cycle %0d: request page %h segment %0d banks %b epoch %0d", cycle,
+                 wb_seg[WB_SEG_W-1:SEGMENT_W], wb_seg[SEGMENT_W-1:0], wb_banks, wb_epoch);
+      end
+      id = sb.request(wb_seg, wb_banks, wb_epoch);
+      link.add(id, wb_epoch);
+      if (watch_on && wb_seg[WB_SEG_W-1:SEGMENT_W] == watch_page) begin
+        if (watch_requests == 0) begin
+          watch_first_cycle = cycle;
+        end
+        watch_requests++;
+      end
+    end
+
+    // Take releases before the stores of the same cycle
+    if (rel_ready && sb.outstanding.size() >= 3) begin
+      sb.fail($sformatf("rel_ready with %0d releases outstanding", sb.outstanding.size()));
+    end
+    rel_taken = rel_valid && rel_ready;
+    if (rel_taken) begin
+      if (trace) begin
+        $display("cycle %0d: release op %0d pages %h to %h tag %0d", cycle, rel_op, rel_first, rel_last, rel_tag);
+      end
+      void'(sb.release_accepted(rel_op, rel_first, rel_last, rel_tag));
+      void'(rel_queue.pop_front());
+    end
+
+    // Record accepted stores
+    for (int bank = 0; bank < 4; bank++) begin
+      store_taken[bank] = st_valid[bank] && st_ready[bank];
+      if (store_taken[bank]) begin
+        if (trace) begin
+          $display("cycle %0d: store bank %0d page %h segment %0d", cycle, bank, st_addr[bank][ADDR_W-1:11],
+                   st_addr[bank][10:5]);
+        end
+        sb.store(bank, st_addr[bank]);
+        void'(store_queue[bank].pop_front());
+        if (measure_on) begin
+          accept_log[bank].push_back(cycle);
+        end
+      end
+      if (st_valid[bank] && !st_ready[bank]) begin
+        stall_cycles[bank]++;
+      end else begin
+        stall_cycles[bank] = 0;
+      end
+    end
+
+
+    // Count the credits and dones sampled at this edge
+    if (wb_credit && wb_link_up) begin
+      sb.credit();
+    end
+    if (wb_done && wb_link_up && done_driven_id >= 0) begin
+      sb.done(done_driven_id);
+    end
+  endtask
+
+  // Drive the main-domain inputs between edges
+  always @(negedge clk) begin
+    bit credit;
+    bit done;
+    logic [EPOCH_W-1:0] epoch;
+    int id;
+
+    // Drive the main reset
+    if (main_reset_left > 0) begin
+      if (rst_n) begin
+        main_started = 1'b1;
+        main_resets++;
+        sb.reset();
+        link.reset();
+        link_seen = 1'b0;
+        $display("cycle %0d: main reset asserted", cycle);
+      end
+      rst_n = 1'b0;
+      main_reset_left--;
+    end else if (!rst_n) begin
+      rst_n = 1'b1;
+      reset_release_cycle = cycle;
+      $display("cycle %0d: main reset released", cycle);
+    end
+
+    // Offer stores
+    for (int bank = 0; bank < 4; bank++) begin
+      if (st_valid[bank] && !store_taken[bank]) begin
+        st_valid[bank] = 1'b1;
+      end else if (store_queue[bank].size() > 0 &&
+                   $urandom_range(99) >= store_idle_percent[bank]) begin
+        st_valid[bank] = 1'b1;
+        st_addr[bank] = store_queue[bank][0];
+      end else begin
+        st_valid[bank] = 1'b0;
+        st_addr[bank] = {$urandom, $urandom};
+      end
+    end
+
+    // Offer releases
+    if (rel_valid && !rel_taken) begin
+      rel_valid = 1'b1;
+    end else if (rel_queue.size() > 0 && !rel_pause) begin
+      rel_valid = 1'b1;
+      rel_op = rel_queue[0].op;
+      rel_first = rel_queue[0].first;
+      rel_last = rel_queue[0].last;
+      rel_tag = rel_queue[0].tag;
+    end else begin
+      rel_valid = 1'b0;
+      rel_op = 2'($urandom);
+      rel_first = PAGE_W'($urandom);
+      rel_last = PAGE_W'($urandom);
+      rel_tag = REL_TAG_W'($urandom);
+    end
+
+    cmp_ready = $urandom_range(99) < cmp_ready_percent;
+
+    // Answer as the tag pipeline
+    link.step(wb_link_up && rst_n, credit, done, epoch, id);
+    wb_credit = credit;
+    wb_done = done;
+    wb_done_epoch = epoch;
+    done_driven_id = id;
+    if (!wb_link_up && credit_while_down) begin
+      wb_credit = $urandom_range(1);
+    end
+    if (!wb_link_up && done_while_down) begin
+      wb_done = $urandom_range(1);
+      wb_done_epoch = 2'($urandom);
+    end
+    if (bogus_done_request >= 0 && !done && wb_link_up) begin
+      wb_done = 1'b1;
+      wb_done_epoch = bogus_done_request[1:0];
+      bogus_done_request = -1;
+    end
+  end
+
+  // Sample the ring ports
+  always @(posedge ring_clk) begin
+    ring_expect_t entry;
+    ring_cycle++;
+    if (!ring_started) begin
+      ring_taken = 1'b0;
+    end else if (!ring_rst_n) begin
+      ring_reset_edges++;
+      if (ring_reset_edges > 1) begin
+        check(!ring_in_ready, "ring_in_ready during ring reset");
+        check(!ring_out_valid, "ring_out_valid during ring reset");
+      end
+      ring_taken = 1'b0;
+      ring_out_hold = 1'b0;
+    end else begin
+      ring_reset_edges = 0;
+      if (ring_out_hold && (!ring_out_valid || ring_out_data != ring_out_hold_data)) begin
+        sb.fail("ring_out_valid or ring_out_data changed before ring_out_ready");
+      end
+      if (ring_out_valid && ring_out_ready) begin
+        ring_check_output(ring_out_data);
+      end
+      ring_out_hold = ring_out_valid && !ring_out_ready;
+      ring_out_hold_data = ring_out_data;
+      ring_taken = ring_in_valid && ring_in_ready;
+      if (trace && ring_taken) begin
+        $display("cycle %0d: ring frame %h in", cycle, ring_in_data);
+      end
+      if (ring_taken) begin
+        entry.number = ring_send_number.pop_front();
+        entry.frame = ring_send_queue.pop_front();
+        entry.main_clean = main_up;
+        entry.main_in_reset = !rst_n;
+        entry.main_resets = main_resets;
+        entry.ring_cycle = ring_cycle;
+        entry.alone = ring_expect.size() == 0 && ring_out_ready_percent == 100;
+        ring_expect.push_back(entry);
+        ring_accepted++;
+      end
+    end
+  end
+
+  task automatic ring_check_output(logic [RING_W-1:0] frame);
+    ring_expect_t entry;
+    logic [RING_W-1:0] sent;
+    if (ring_expect.size() == 0) begin
+      sb.fail($sformatf("ring frame %h out with none in flight", frame));
+      return;
+    end
+    entry = ring_expect.pop_front();
+    sent = entry.frame;
+    if (trace) begin
+      $display("cycle %0d: ring frame %h out as %h after %0d ring cycles", cycle, sent, frame,
+               ring_cycle - entry.ring_cycle);
+    end
+    if (entry.alone && ring_out_ready_percent == 100) begin
+      check(ring_cycle - entry.ring_cycle <= 64,
+            $sformatf("ring frame %h alone on the ring took %0d ring cycles", sent, ring_cycle - entry.ring_cycle));
+    end
+    if (sent[46:44] > 3'd4 || sent[3]) begin
+      check(frame == sent, $sformatf("ring frame %h should pass unchanged, came out %h", sent, frame));
+    end else begin
+      check(frame[47:36] == sent[47:36], $sformatf("ring frame %h came out with header %h", sent, frame));
+      check(frame[3], $sformatf("ring frame %h came out unserved (%h)", sent, frame));
+      check(frame[1:0] == 2'd0, $sformatf("ring frame %h came out with low bits %b", sent, frame[1:0]));
+      if (sent[47] && !frame[2]) begin
+        check(frame[35:4] == sent[35:4], $sformatf("ring write %h came out with data %h", sent, frame[35:4]));
+      end
+      if (entry.main_clean && main_up && entry.main_resets == main_resets) begin
+        check(!frame[2], $sformatf("ring frame %h served with error while the main domain ran", sent));
+      end
+      if (entry.main_in_reset && !rst_n && entry.main_resets == main_resets) begin
+        check(frame[2], $sformatf("ring frame %h served without error during a main reset", sent));
+      end
+    end
+    ring_result[entry.number] = frame;
+  endtask
+
+  // Drive the ring inputs between edges
+  always @(negedge ring_clk) begin
+    if (ring_reset_left > 0) begin
+      if (ring_rst_n) begin
+        ring_started = 1'b1;
+        foreach (ring_expect[index]) begin
+          ring_lost[ring_expect[index].number] = 1'b1;
+        end
+        ring_expect.delete();
+        $display("cycle %0d: ring reset asserted", cycle);
+      end
+      ring_rst_n = 1'b0;
+      ring_reset_left--;
+    end else if (!ring_rst_n) begin
+      ring_rst_n = 1'b1;
+      $display("cycle %0d: ring reset released", cycle);
+    end
+    if (ring_in_valid && !ring_taken) begin
+      ring_in_valid = 1'b1;
+    end else if (ring_send_queue.size() > 0) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = ring_send_queue[0];
+    end else begin
+      ring_in_valid = 1'b0;
+      ring_in_data = {$urandom, $urandom};
+    end
+    ring_out_ready = $urandom_range(99) < ring_out_ready_percent;
+  end
+
+  // Step a little after the clock edge, once the monitors have run
+  task automatic tick(int cycles = 1);
+    repeat (cycles) begin
+      @(posedge clk);
+      #0.1;
+    end
+  endtask
+
+  task automatic put_store(int bank, logic [PAGE_W-1:0] page, int segment);
+    store_queue[bank].push_back(sector(page, segment));
+  endtask
+
+  task automatic put_release(logic [1:0] op, logic [PAGE_W-1:0] first = '0, logic [PAGE_W-1:0] last = '0);
+    command_t command;
+    command.op = op;
+    command.first = first;
+    command.last = last;
+    command.tag = next_tag[REL_TAG_W-1:0];
+    next_tag++;
+    rel_queue.push_back(command);
+  endtask
+
+  function automatic bit stores_empty();
+    for (int bank = 0; bank < 4; bank++) begin
+      if (store_queue[bank].size() > 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_stores(int limit = 4000);
+    longint start;
+    start = cycle;
+    while (!stores_empty()) begin
+      if (cycle - start > limit) begin
+        sb.fail($sformatf("stores not accepted within %0d cycles (queues %0d %0d %0d %0d)", limit,
+                          store_queue[0].size(), store_queue[1].size(), store_queue[2].size(),
+                          store_queue[3].size()));
+        return;
+      end
+      tick();
+    end
+  endtask
+
+  task automatic wait_accepted(int limit = 4000);
+    longint start;
+    start = cycle;
+    while (rel_queue.size() > 0) begin
+      if (cycle - start > limit) begin
+        sb.fail($sformatf("release not accepted within %0d cycles", limit));
+        return;
+      end
+      tick();
+    end
+  endtask
+
+  task automatic wait_completions(int limit = 4000);
+    longint start;
+    start = cycle;
+    while (rel_queue.size() > 0 || sb.outstanding.size() > 0) begin
+      if (cycle - start > limit) begin
+        sb.fail($sformatf("%0d releases not completed within %0d cycles", sb.outstanding.size(), limit));
+        return;
+      end
+      tick();
+    end
+  endtask
+
+  // Wait until nothing is in flight and the design holds every credit
+  task automatic wait_quiet(int limit = 6000);
+    longint start;
+    start = cycle;
+    while (!stores_empty() || rel_queue.size() > 0 || sb.outstanding.size() > 0 ||
+           link.pending_id.size() > 0 || (!link.credit_hold && link.free_slots > 0 && link.credit_budget != 0)) begin
+      if (cycle - start > limit) begin
+        sb.fail($sformatf("not quiet after %0d cycles: %0d releases, %0d requests not done, %0d slots",
+                          limit, sb.outstanding.size(), link.pending_id.size(), link.free_slots));
+        return;
+      end
+      tick();
+    end
+    tick(4);
+  endtask
+
+  task automatic clean_release(int limit = 6000);
+    put_release(OP_SCOPE);
+    wait_quiet(limit);
+  endtask
+
+  task automatic main_reset(int cycles = 12);
+    main_reset_left = cycles;
+    tick(cycles + 2);
+  endtask
+
+  function automatic logic [31:0] status_value(int credits, int outstanding, int open_epoch);
+    return {8'd0, 8'(credits), 2'd0, 2'(outstanding), 2'd0, 2'(open_epoch), 7'd0, 1'b1};
+  endfunction
+
+  task automatic wait_link_up(int limit = 100);
+    longint start;
+    start = cycle;
+    while (!wb_link_up) begin
+      if (cycle - start > limit) begin
+        sb.fail("wb_link_up did not rise after the main reset");
+        return;
+      end
+      tick();
+    end
+  endtask
+
+  task automatic measure_start();
+    for (int bank = 0; bank < 4; bank++) begin
+      accept_log[bank].delete();
+    end
+    measure_on = 1'b1;
+  endtask
+
+  // Rate accepted stores per cycle in percent, after skip accepts
+  function automatic int store_rate(int bank, int skip);
+    int count;
+    longint span;
+    count = accept_log[bank].size();
+    if (count < skip + 2) begin
+      return 0;
+    end
+    span = accept_log[bank][count-1] - accept_log[bank][skip];
+    return int'((longint'(count - 1 - skip) * 100) / span);
+  endfunction
+
+  // Access registers over the ring
+  function automatic logic [RING_W-1:0] ring_frame(bit write, int node, int address, logic [31:0] data);
+    return {write, node[2:0], address[7:0], data, 4'd0};
+  endfunction
+
+  task automatic ring_send(logic [RING_W-1:0] frame, output int number);
+    number = ring_next_number;
+    ring_next_number++;
+    ring_send_queue.push_back(frame);
+    ring_send_number.push_back(number);
+  endtask
+
+  task automatic ring_wait(int number, output logic [RING_W-1:0] frame, input int limit = 20000);
+    longint start;
+    start = cycle;
+    while (!ring_result.exists(number)) begin
+      if (ring_lost.exists(number)) begin
+        sb.fail($sformatf("ring frame %0d lost by a ring reset", number));
+        frame = '0;
+        return;
+      end
+      if (cycle - start > limit) begin
+        sb.fail($sformatf("ring frame %0d not back within %0d cycles", number, limit));
+        frame = '0;
+        return;
+      end
+      tick();
+    end
+    frame = ring_result[number];
+  endtask
+
+  task automatic ring_read(int node, int address, output logic [31:0] data);
+    int number;
+    logic [RING_W-1:0] frame;
+    ring_send(ring_frame(1'b0, node, address, '0), number);
+    ring_wait(number, frame);
+    data = frame[35:4];
+  endtask
+
+  task automatic ring_write(int node, int address, logic [31:0] data);
+    int number;
+    logic [RING_W-1:0] frame;
+    ring_send(ring_frame(1'b1, node, address, data), number);
+    ring_wait(number, frame);
+  endtask
+
+  task automatic ring_expect_read(int node, int address, logic [31:0] expected,
+                                  logic [31:0] mask = '1, input string what = "");
+    logic [31:0] data;
+    ring_read(node, address, data);
+    check((data & mask) == (expected & mask),
+          $sformatf("node %0d register %h (%s) reads %h, expected %h under mask %h",
+                    node, address, what, data, expected, mask));
+  endtask
+
+  // Restart the main domain with the given credit policy
+  task automatic restart(bit hold_credit);
+    link.credit_hold = hold_credit;
+    main_reset(10);
+    wait_link_up();
+    tick(4);
+  endtask
+
+
+  // Generate background traffic
+  bit traffic_on = 1'b0;
+  int traffic_store_percent = 70;
+  int traffic_release_permille = 8;
+  int traffic_new_percent = 25;
+  logic [PAGE_W-1:0] recent_pages [4][$];
+
+  function automatic logic [PAGE_W-1:0] traffic_page(int bank);
+    logic [PAGE_W-1:0] page;
+    int other;
+    if (recent_pages[bank].size() > 0 && $urandom_range(99) >= traffic_new_percent) begin
+      return recent_pages[bank][$urandom_range(recent_pages[bank].size() - 1)];
+    end
+    other = $urandom_range(3);
+    if ($urandom_range(99) < 20 && recent_pages[other].size() > 0) begin
+      page = recent_pages[other][$urandom_range(recent_pages[other].size() - 1)];
+    end else begin
+      page = page_at($urandom_range(8, 1), $urandom_range(63));
+    end
+    recent_pages[bank].push_back(page);
+    if (recent_pages[bank].size() > 12) begin
+      void'(recent_pages[bank].pop_front());
+    end
+    return page;
+  endfunction
+
+  task automatic put_random_release();
+    logic [1:0] op;
+    logic [PAGE_W-1:0] first;
+    logic [PAGE_W-1:0] last;
+    op = 2'($urandom_range(3));
+    first = page_at($urandom_range(8, 1), $urandom_range(255));
+    case ($urandom_range(9))
+      0: last = first - 1;
+      1: last = first + PAGE_W'($urandom_range(600, 256));
+      default: last = first + PAGE_W'($urandom_range(80));
+    endcase
+    put_release(op, first, last);
+  endtask
+
+  task automatic traffic_run();
+    while (traffic_on) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (store_queue[bank].size() < 2 && $urandom_range(99) < traffic_store_percent) begin
+          put_store(bank, traffic_page(bank), $urandom_range(63));
+        end
+      end
+      if (rel_queue.size() == 0 && $urandom_range(999) < traffic_release_permille) begin
+        put_random_release();
+      end
+      tick();
+    end
+  endtask
+
+  task automatic traffic_start();
+    traffic_on = 1'b1;
+    fork
+      traffic_run();
+    join_none
+  endtask
+
+  task automatic traffic_stop();
+    traffic_on = 1'b0;
+    tick(2);
+    wait_stores();
+  endtask
+
+  // Time one release alone with full credit
+  task automatic measure_release(string what, logic [1:0] op, logic [PAGE_W-1:0] first,
+                                 logic [PAGE_W-1:0] last, output int first_cycles, output int overhead);
+    l2re_release entry;
+    put_release(op, first, last);
+    wait_accepted();
+    entry = sb.last_release;
+    wait_completions();
+    if (entry.first_request_cycle < 0) begin
+      first_cycles = -1;
+      overhead = -1;
+    end else begin
+      first_cycles = int'(entry.first_request_cycle - entry.accept_cycle);
+      overhead = int'(entry.last_request_cycle - entry.accept_cycle) - entry.dirty_pairs;
+    end
+    $display("%s: %0d dirty pairs in %0d segments, %0d requests, first after %0d cycles, overhead %0d cycles",
+             what, entry.dirty_pairs, entry.dirty_segments, entry.requests, first_cycles, overhead);
+    wait_quiet();
+  endtask
+
+  // Measure the workload figures
+  task automatic test_workload();
+    int hit_rate;
+    int spread_rate;
+    int stride_rate;
+    int rate;
+    int first_cycles;
+    int overhead;
+    int first_worst;
+    int overhead_worst;
+
+    $display("workload: hits on all four ports, with a scope release in the stream");
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < 8; index++) begin
+        put_store(bank, page_at(bank + 1, 16 * bank + index), 0);
+      end
+    end
+    wait_stores();
+    tick(4);
+    measure_start();
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < 400; index++) begin
+        put_store(bank, page_at(bank + 1, 16 * bank + index % 8), (index * 7) % 64);
+      end
+    end
+    while (store_queue[0].size() > 200) begin
+      tick();
+    end
+    put_release(OP_SCOPE);
+    wait_stores();
+    measure_on = 1'b0;
+    hit_rate = 100;
+    for (int bank = 0; bank < 4; bank++) begin
+      rate = store_rate(bank, 0);
+      $display("  port %0d: %0d hit stores, %0d%% of cycles", bank, accept_log[bank].size(), rate);
+      if (rate < hit_rate) begin
+        hit_rate = rate;
+      end
+    end
+    wait_quiet();
+
+    $display("workload: new pages on spread sets, all four ports");
+    measure_start();
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < 120; index++) begin
+        put_store(bank, page_at(256 + bank, index), index % 64);
+      end
+    end
+    wait_stores();
+    measure_on = 1'b0;
+    spread_rate = 100;
+    for (int bank = 0; bank < 4; bank++) begin
+      rate = store_rate(bank, 20);
+      $display("  port %0d: new pages at %0d%% of cycles", bank, rate);
+      if (rate < spread_rate) begin
+        spread_rate = rate;
+      end
+    end
+    clean_release();
+
+    $display("workload: new pages at a same-set stride on port 0");
+    measure_start();
+    for (int index = 0; index < 100; index++) begin
+      put_store(0, page_at(512 + index, 77), index % 64);
+    end
+    wait_stores();
+    measure_on = 1'b0;
+    stride_rate = store_rate(0, 20);
+    $display("  port 0: same-set new pages at %0d%% of cycles", stride_rate);
+    clean_release();
+
+    $display("workload: dense and sparse scope releases with full credit");
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int page = 0; page < 2; page++) begin
+        for (int segment = 0; segment < 64; segment++) begin
+          put_store(bank, page_at(768 + bank, 20 + page), segment);
+        end
+      end
+    end
+    wait_stores();
+    tick(8);
+    measure_release("dense scope release", OP_SCOPE, '0, '0, first_cycles, overhead);
+    first_worst = first_cycles;
+    overhead_worst = overhead;
+    for (int set = 0; set < 256; set++) begin
+      put_store(0, page_at(1024, set), set % 64);
+    end
+    wait_stores();
+    tick(8);
+    measure_release("sparse scope release", OP_SCOPE, '0, '0, first_cycles, overhead);
+    if (first_cycles > first_worst) begin
+      first_worst = first_cycles;
+    end
+    if (overhead > overhead_worst) begin
+      overhead_worst = overhead;
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < 40; index++) begin
+        put_store(bank, page_at(1100 + index % 5, 8 * bank + index), index % 64);
+      end
+    end
+    wait_stores();
+    tick(8);
+    measure_release("mixed scope release", OP_SCOPE, '0, '0, first_cycles, overhead);
+    if (first_cycles > first_worst) begin
+      first_worst = first_cycles;
+    end
+    if (overhead > overhead_worst) begin
+      overhead_worst = overhead;
+    end
+
+    $display("FIGURE store_hit_rate_pct %0d", hit_rate);
+    $display("FIGURE store_new_page_rate_pct %0d", spread_rate < stride_rate ? spread_rate : stride_rate);
+    $display("FIGURE release_first_request_cycles %0d", first_worst);
+    $display("FIGURE release_overhead_cycles %0d", overhead_worst);
+    check(hit_rate == 100, $sformatf("hit stores at %0d%% of cycles, expected 100", hit_rate));
+    check(spread_rate >= 50 && stride_rate >= 50,
+          $sformatf("new-page stores at %0d%% (spread) and %0d%% (same set), expected at least 50",
+                    spread_rate, stride_rate));
+    check(first_worst >= 0 && first_worst <= 16,
+          $sformatf("first request %0d cycles after the release, limit 16", first_worst));
+    check(overhead_worst >= 0 && overhead_worst <= 40,
+          $sformatf("release overhead %0d cycles, limit 40", overhead_worst));
+  endtask
+
+  // Test range releases and migrations
+  task automatic test_range();
+    l2re_release entry;
+    int first_cycles;
+    int overhead;
+    logic [PAGE_W-1:0] target;
+
+    $display("range: migration of one page in set 255 with 255 other sets marked");
+    target = page_at(16, 255);
+    put_store(0, target, 7);
+    put_store(0, target, 8);
+    for (int set = 0; set < 255; set++) begin
+      put_store(0, page_at(17, set), set % 64);
+    end
+    for (int index = 0; index < 16; index++) begin
+      put_store(0, page_at(18, 100 + index), 1);
+    end
+    wait_stores();
+    wait_quiet();
+    watch_page = target;
+    watch_requests = 0;
+    watch_on = 1'b1;
+    measure_release("single-page migration", OP_MIGRATE, target, target, first_cycles, overhead);
+    check(first_cycles >= 0 && first_cycles <= 16,
+          $sformatf("migration's first request after %0d cycles, limit 16", first_cycles));
+    check(watch_requests == 2, $sformatf("migration requested the page %0d times, expected 2", watch_requests));
+
+    $display("range: scope release after the migration leaves the freed page alone");
+    watch_requests = 0;
+    clean_release();
+    check(watch_requests == 0, $sformatf("freed page requested %0d times after its migration", watch_requests));
+    watch_on = 1'b0;
+
+    $display("range: range release whose window holds 40 sets of out-of-range pages");
+    for (int set = 0; set < 40; set++) begin
+      put_store(1, page_at(32, set), 3);
+    end
+    put_store(1, page_at(33, 40), 5);
+    for (int index = 0; index < 16; index++) begin
+      put_store(1, page_at(34, 120 + index), 1);
+    end
+    wait_stores();
+    wait_quiet();
+    measure_release("range release with aliasing sets", OP_RANGE, page_at(33, 0), page_at(33, 40),
+                    first_cycles, overhead);
+    check(first_cycles >= 0 && first_cycles <= 16 + 40,
+          $sformatf("range's first request after %0d cycles, limit 16 + 40 aliasing sets", first_cycles));
+    clean_release();
+
+    $display("range: set window that wraps past set 255");
+    for (int set = 250; set < 256; set++) begin
+      put_store(2, page_at(6, set), set % 64);
+      put_store(2, page_at(7, set), 11);
+    end
+    for (int set = 0; set < 6; set++) begin
+      put_store(2, page_at(7, set), 9);
+      put_store(2, page_at(6, set), 10);
+    end
+    wait_stores();
+    put_release(OP_RANGE, page_at(6, 250), page_at(7, 5));
+    wait_accepted();
+    entry = sb.last_release;
+    check(entry.dirty_pairs == 12, $sformatf("wrapping range snapshot holds %0d pairs", entry.dirty_pairs));
+    wait_completions();
+    clean_release();
+
+    $display("range: ranges of 256 pages and more, one page in several sub-banks");
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < 30; index++) begin
+        put_store(bank, page_at(40 + index % 3, (index * 9) % 256), (index + bank) % 64);
+      end
+    end
+    wait_stores();
+    put_release(OP_RANGE, page_at(40, 0), page_at(41, 255));
+    put_release(OP_MIGRATE, page_at(42, 0), page_at(42, 255) + 29'd300);
+    wait_completions();
+    clean_release();
+
+    $display("range: empty ranges and the alternate scope code");
+    put_store(3, page_at(50, 10), 1);
+    put_store(3, page_at(50, 9), 2);
+    wait_stores();
+    put_release(OP_RANGE, page_at(50, 10), page_at(50, 9));
+    put_release(OP_MIGRATE, page_at(50, 10), page_at(50, 9));
+    wait_completions();
+    put_release(OP_SCOPE_ALT);
+    wait_accepted();
+    entry = sb.last_release;
+    check(entry.dirty_pairs == 2, $sformatf("alternate scope snapshot holds %0d pairs", entry.dirty_pairs));
+    wait_quiet();
+
+    $display("range: migration of buffered pages, then new stores to them");
+    for (int set = 0; set < 8; set++) begin
+      put_store(3, page_at(60, set), 1);
+      put_store(3, page_at(60, set), 2);
+    end
+    wait_stores();
+    put_release(OP_MIGRATE, page_at(60, 0), page_at(60, 7));
+    wait_completions();
+    for (int set = 0; set < 8; set++) begin
+      put_store(3, page_at(60, set), 3);
+    end
+    wait_stores();
+    put_release(OP_RANGE, page_at(60, 4), page_at(60, 7));
+    clean_release();
+  endtask
+
+  // Reset the main domain in mid-traffic
+  task automatic test_reset_main();
+    int number [2];
+    logic [RING_W-1:0] frame;
+    int requests;
+
+    $display("reset_main: traffic before the reset");
+    link.done_max = 30;
+    traffic_start();
+    tick(800);
+    traffic_on = 1'b0;
+    tick(1);
+
+    $display("reset_main: long reset with every port busy and ring frames in flight");
+    credit_while_down = 1'b1;
+    done_while_down = 1'b1;
+    link.credit_hold = 1'b1;
+    for (int bank = 0; bank < 4; bank++) begin
+      put_store(bank, page_at(3, 33), 10 + bank);
+    end
+    put_release(OP_SCOPE);
+    main_reset_left = 160;
+    tick(4);
+    ring_send(ring_frame(1'b0, 4, 0, '0), number[0]);
+    ring_send(ring_frame(1'b1, 1, 7, 32'h1234_5678), number[1]);
+    ring_wait(number[0], frame);
+    check(frame[3] && frame[2], $sformatf("top node read during main reset came back %h", frame));
+    ring_wait(number[1], frame);
+    check(frame[3] && frame[2], $sformatf("partition write during main reset came back %h", frame));
+    while (main_reset_left > 0) begin
+      tick();
+    end
+    check(st_valid == 4'hf && rel_valid, "ports not busy when the reset ended");
+
+    $display("reset_main: restart with two credits");
+    tick(8);
+    ring_send(ring_frame(1'b0, 0, 0, '0), number[0]);
+    wait_link_up();
+    check(link_rise_cycles == 3 || link_rise_cycles == 4,
+          $sformatf("wb_link_up rose %0d cycles after rst_n, expected at the second or third edge", link_rise_cycles));
+    credit_while_down = 1'b0;
+    done_while_down = 1'b0;
+    link.credit_budget = 2;
+    link.credit_hold = 1'b0;
+    wait_stores(100);
+    wait_accepted(100);
+    tick(300);
+    check(sb.requests_issued == 2, $sformatf("%0d requests on two credits", sb.requests_issued));
+    ring_expect_read(4, 5, status_value(0, 1, 1), '1, "status with two credits used");
+    ring_wait(number[0], frame);
+    check(frame[3] && !frame[2], $sformatf("partition read just after the main reset came back %h", frame));
+    link.credit_budget = -1;
+    wait_quiet();
+    ring_expect_read(4, 4, 0, '1, "done errors");
+    for (int bank = 0; bank < 4; bank++) begin
+      ring_expect_read(bank, 1, sb.stores[bank], '1, "stores accepted since reset");
+    end
+    ring_expect_read(4, 1, sb.releases_accepted, '1, "releases accepted since reset");
+    ring_expect_read(4, 3, sb.requests_issued, '1, "requests since reset");
+    ring_expect_read(1, 7, 0, '1, "scratch left alone by the write during reset");
+
+    $display("reset_main: short reset with requests outstanding and credit starved");
+    link.done_min = 20;
+    link.done_max = 60;
+    traffic_start();
+    tick(500);
+    link.credit_percent = 5;
+    tick(300);
+    requests = link.pending_id.size();
+    $display("  %0d requests not done and %0d releases outstanding at the reset", requests,
+             sb.outstanding.size());
+    main_reset_left = 4;
+    tick(6);
+    link.credit_percent = 100;
+    link.done_min = 2;
+    link.done_max = 8;
+    wait_link_up();
+    check(link_rise_cycles == 3 || link_rise_cycles == 4,
+          $sformatf("wb_link_up rose %0d cycles after rst_n, expected at the second or third edge", link_rise_cycles));
+    tick(600);
+    traffic_stop();
+    clean_release();
+    for (int bank = 0; bank < 4; bank++) begin
+      ring_expect_read(bank, 1, sb.stores[bank], '1, "stores accepted since reset");
+    end
+    ring_expect_read(4, 2, sb.releases_completed, '1, "releases completed since reset");
+  endtask
+
+  // Reset the ring domain in mid-traffic
+  task automatic test_reset_ring();
+    int number [20];
+    logic [RING_W-1:0] frame;
+    int accepted;
+    int lost = 0;
+
+    $display("reset_ring: scratch values before the reset");
+    for (int node = 0; node < 5; node++) begin
+      ring_write(node, 7, 32'ha500_0000 | node);
+    end
+    traffic_start();
+    tick(200);
+
+    $display("reset_ring: ring reset with reads in flight");
+    accepted = ring_accepted;
+    for (int index = 0; index < 20; index++) begin
+      ring_send(ring_frame(1'b0, index % 5, 0, '0), number[index]);
+    end
+    while (ring_accepted < accepted + 5) begin
+      tick();
+    end
+    @(posedge ring_clk);
+    ring_reset_left = 6;
+    wait (!ring_rst_n);
+    wait (ring_rst_n);
+    for (int index = 0; index < 20; index++) begin
+      if (ring_lost.exists(number[index])) begin
+        lost++;
+      end else begin
+        ring_wait(number[index], frame);
+        if (index % 5 == 4) begin
+          check(frame[35:20] == 16'h4c54, $sformatf("top id after ring reset %h", frame[35:4]));
+        end else begin
+          check(frame[35:4] == {16'h4c32, 8'd16, 6'd0, 2'(index % 5)},
+                $sformatf("partition %0d id after ring reset %h", index % 5, frame[35:4]));
+        end
+      end
+    end
+    $display("  %0d reads lost in flight, %0d served", lost, 20 - lost);
+    check(lost > 0 && lost < 20, "ring reset did not fall among the reads");
+
+    $display("reset_ring: main-domain registers kept their values");
+    for (int node = 0; node < 5; node++) begin
+      ring_expect_read(node, 7, 32'ha500_0000 | node, '1, "scratch after ring reset");
+    end
+
+    $display("reset_ring: top-node read offered during a second ring reset");
+    @(posedge ring_clk);
+    ring_reset_left = 5;
+    wait (!ring_rst_n);
+    ring_send(ring_frame(1'b0, 4, 7, '0), number[0]);
+    wait (ring_rst_n);
+    ring_wait(number[0], frame);
+    check(frame[3] && !frame[2] && frame[35:4] == 32'ha500_0004,
+          $sformatf("top scratch read in the first cycle after the ring reset came back %h", frame));
+    tick(400);
+    traffic_stop();
+    clean_release();
+    for (int bank = 0; bank < 4; bank++) begin
+      ring_expect_read(bank, 1, sb.stores[bank], '1, "stores accepted");
+    end
+    ring_expect_read(4, 1, sb.releases_accepted, '1, "releases accepted");
+    ring_expect_read(4, 3, sb.requests_issued, '1, "requests issued");
+  endtask
+
+  // Starve the link, then drain skewed traffic
+  task automatic starvation(int pages, bit exact);
+    l2re_release entries [$];
+    longint credit_start;
+    longint bound;
+    int requests_start;
+    int pairs;
+    logic [PAGE_W-1:0] lonely;
+
+    $display("starvation: %0d pages on each of ports 0 to 2, one page in set 250 on port 3, no credit", pages);
+    restart(1'b1);
+    lonely = page_at(96, 250);
+    put_store(3, lonely, 9);
+    for (int bank = 0; bank < 3; bank++) begin
+      for (int set = 0; set < pages; set++) begin
+        put_store(bank, page_at(80 + bank, set), set % 64);
+      end
+    end
+    wait_stores();
+    pairs = sb.dirty_count();
+    put_release(OP_SCOPE);
+    put_release(OP_SCOPE);
+    put_release(OP_RANGE, page_at(80, 0), page_at(80, 50));
+    put_release(OP_SCOPE);
+    tick(pages + 600);
+    check(sb.requests_issued == 0, "requests without credit");
+    check(sb.outstanding.size() == 3, $sformatf("%0d releases accepted while starved, expected 3",
+                                                sb.outstanding.size()));
+    foreach (sb.outstanding[index]) begin
+      entries.push_back(sb.outstanding[index]);
+    end
+
+    $display("starvation: credit returns at one per cycle");
+    watch_page = lonely;
+    watch_requests = 0;
+    watch_on = 1'b1;
+    requests_start = int'(sb.requests_issued);
+    credit_start = cycle;
+    link.credit_hold = 1'b0;
+    wait_completions(4 * pages + 2000);
+    entries.push_back(sb.last_release);
+    wait_quiet();
+    watch_on = 1'b0;
+
+    // Bound the lonely record by the queue, its output buffer and eight lost selections ahead of it.
+    // A one-segment record costs a write and a read of the single-port queue, so two cycles.
+    bound = 2 * (256 + 4 + 8) + 16;
+    $display("  lonely page requested %0d cycles after credit returned (bound %0d)",
+             watch_first_cycle - credit_start, bound);
+    check(watch_requests == 1 && watch_first_cycle - credit_start <= bound,
+          $sformatf("lonely page requested %0d times, first after %0d cycles, bound %0d", watch_requests,
+                    watch_first_cycle - credit_start, bound));
+
+    // Bound each completion by two cycles per request before it, the first 16, 40 more and a done
+    foreach (entries[index]) begin
+      bound = 2 * (int'(entries[index].issued_before_valid) - requests_start) + 16 + 40 + link.done_max + 4;
+      $display("  release %0d completed %0d cycles after credit returned (bound %0d)", entries[index].number,
+               entries[index].valid_cycle - credit_start, bound);
+      check(entries[index].valid_cycle - credit_start <= bound,
+            $sformatf("release %0d completed %0d cycles after credit returned, bound %0d",
+                      entries[index].number, entries[index].valid_cycle - credit_start, bound));
+    end
+    $display("  %0d requests for %0d dirty pairs", int'(sb.requests_issued) - requests_start, pairs);
+    if (exact) begin
+      check(int'(sb.requests_issued) - requests_start == pairs,
+            $sformatf("%0d requests for %0d dirty pairs", int'(sb.requests_issued) - requests_start, pairs));
+    end
+  endtask
+
+  task automatic test_credit();
+    starvation(240, 1'b1);
+
+    $display("credit: trickle of credit under random traffic");
+    link.credit_percent = 8;
+    link.done_random_order = 1'b1;
+    link.done_max = 40;
+    traffic_start();
+    tick(1500);
+    link.credit_percent = 100;
+    traffic_stop();
+    clean_release(8000);
+
+    $display("credit: dones for epochs with nothing outstanding");
+    for (int epoch = 0; epoch < 4; epoch++) begin
+      bogus_done_request = epoch;
+      tick(3);
+    end
+    ring_expect_read(4, 4, 4, '1, "done errors");
+    for (int bank = 0; bank < 4; bank++) begin
+      put_store(bank, page_at(9, 9), bank);
+      put_store(bank, page_at(9, 10), bank);
+    end
+    wait_stores();
+    clean_release();
+    for (int bank = 0; bank < 4; bank++) begin
+      put_store(bank, page_at(9, 11), bank);
+    end
+    wait_stores();
+    clean_release();
+    ring_expect_read(4, 4, 4, '1, "done errors");
+  endtask
+
+  // Release while stores wait without credit
+  task automatic waiting_store_release(int extra_wait);
+    $display("waiting stores: no credit, same-set streams on every port, release while stores wait");
+    restart(1'b1);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < 200; index++) begin
+        put_store(bank, page_at(1024 + index, 30 + bank), index % 64);
+      end
+    end
+    while (stall_cycles[0] < 30) begin
+      tick();
+      if (stores_empty()) begin
+        sb.fail("store ports never stalled without credit");
+        break;
+      end
+    end
+    tick(extra_wait);
+    $display("  port 0 waiting since %0d cycles, %0d stores left", stall_cycles[0], store_queue[0].size());
+    put_release(OP_SCOPE);
+    wait_accepted(200);
+    tick(50);
+    link.credit_hold = 1'b0;
+    wait_stores(8000);
+    wait_completions(8000);
+    clean_release(8000);
+  endtask
+
+  // Test the first review's findings
+  task automatic test_review();
+    $display("review 1: early flushes around the last marker of a release, later release outstanding");
+    restart(1'b0);
+    link.done_min = 20;
+    link.done_max = 40;
+    for (int index = 0; index < 400; index++) begin
+      put_store(0, page_at(1280 + index, 90), index % 64);
+      put_store(2, page_at(1280 + index, 91), index % 64);
+    end
+    for (int offset = 0; offset < 8; offset++) begin
+      tick(30);
+      put_release(OP_SCOPE);
+      tick(offset);
+      put_release(OP_SCOPE);
+      wait_completions();
+    end
+    wait_stores();
+    clean_release();
+
+    $display("review 2: four releases in flight, slow dones, new pages on every port");
+    link.done_min = 30;
+    link.done_max = 60;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < 150; index++) begin
+        put_store(bank, page_at(1792 + index, 100 + bank), index % 64);
+      end
+    end
+    tick(60);
+    for (int index = 0; index < 4; index++) begin
+      put_release(OP_SCOPE);
+    end
+    wait_completions(6000);
+    wait_stores();
+    link.done_min = 2;
+    link.done_max = 8;
+    clean_release();
+
+    $display("review 3: release while a store waits in the input register without credit");
+    waiting_store_release(0);
+
+    $display("review 6: multi-segment last record, one credit at a time, immediate dones");
+    restart(1'b1);
+    put_store(0, page_at(5, 12), 3);
+    put_store(0, page_at(5, 12), 9);
+    put_store(1, page_at(6, 12), 9);
+    wait_stores();
+    link.done_min = 0;
+    link.done_max = 0;
+    put_release(OP_SCOPE);
+    wait_accepted();
+    for (int round = 0; round < 10 && sb.outstanding.size() > 0; round++) begin
+      link.credit_budget = 1;
+      link.credit_hold = 1'b0;
+      tick(30);
+    end
+    check(sb.outstanding.size() == 0, "release did not complete on single credits");
+    link.credit_budget = -1;
+    link.done_min = 2;
+    link.done_max = 8;
+    wait_quiet();
+
+    $display("review 7 and 8: queue laps twice under starvation with skewed traffic");
+    starvation(180, 1'b1);
+
+    $display("review 11: hits to entries while the first pass emits them");
+    restart(1'b0);
+    for (int index = 0; index < 16; index++) begin
+      put_store(0, page_at(7, 64 + index), 0);
+    end
+    wait_stores();
+    clean_release();
+
+    // Visit the pages in a stride-7 order so that some store meets the entry being emitted
+    for (int offset = 0; offset < 4; offset++) begin
+      for (int index = 0; index < 80; index++) begin
+        put_store(0, page_at(7, 64 + (index * 7) % 16), 1 + (index + offset) % 63);
+      end
+      tick(20 + offset);
+      put_release(OP_SCOPE);
+      wait_stores();
+      clean_release();
+    end
+  endtask
+
+  // Test the second review's cases
+  task automatic test_late_review();
+    int first_cycles;
+    int overhead;
+
+    $display("late review 1: summary fills of unmarked sets in flight when the walk starts");
+    restart(1'b0);
+    for (int set = 40; set < 61; set++) begin
+      put_store(0, page_at(1536, set), 1);
+    end
+    for (int index = 0; index < 16; index++) begin
+      put_store(0, page_at(1537, 200 + index), 1);
+    end
+    wait_stores();
+    for (int offset = 0; offset < 12; offset++) begin
+      put_store(0, page_at(1616 + offset, 40), 1);
+      put_store(0, page_at(1616 + offset, 41), 1);
+      for (int set = 0; set < 16; set++) begin
+        put_store(0, page_at(1552 + offset, set), 2);
+      end
+      wait_stores();
+      for (int set = 0; set < 16; set++) begin
+        put_store(0, page_at(1584 + offset, 16 + set), 3);
+      end
+      tick(offset + 2);
+      put_release(OP_SCOPE);
+      wait_stores();
+      wait_completions();
+    end
+    clean_release();
+
+    $display("late review 2: summary hits racing the walker upward");
+    for (int round = 0; round < 2; round++) begin
+      for (int set = 0; set < 200; set++) begin
+        put_store(1, page_at(1792, set), 1);
+      end
+      for (int index = 0; index < 16; index++) begin
+        put_store(1, page_at(1793, 220 + index), 1);
+      end
+      wait_stores();
+      for (int set = 0; set < 200; set++) begin
+        put_store(1, page_at(1792, set), 5);
+      end
+      while (store_queue[1].size() > 176 - 24 * round) begin
+        tick();
+      end
+      put_release(OP_SCOPE);
+      wait_stores();
+      wait_completions();
+      clean_release();
+    end
+
+    $display("late review 3: two stores waiting at a port when the release arrives");
+    waiting_store_release(40);
+
+    $display("late review 4: migration frees entries while stores hit them");
+    restart(1'b0);
+    for (int round = 0; round < 4; round++) begin
+      for (int index = 0; index < 16; index++) begin
+        put_store(2, page_at(2048 + round, index), 1);
+      end
+      wait_stores();
+      for (int index = 0; index < 80; index++) begin
+        put_store(2, page_at(2048 + round, index % 16), 2 + index % 60);
+      end
+      tick(10 + 3 * round);
+      put_release(OP_MIGRATE, page_at(2048 + round, 0), page_at(2048 + round, 15));
+      wait_stores();
+      wait_completions();
+      clean_release();
+    end
+
+    $display("late review 5: a page both in the buffer and in the summary");
+    for (int segment = 0; segment < 64; segment++) begin
+      put_store(3, page_at(2304, 5), segment);
+    end
+    for (int index = 0; index < 16; index++) begin
+      put_store(3, page_at(2305, 100 + index), 1);
+    end
+    for (int segment = 0; segment < 64; segment++) begin
+      put_store(3, page_at(2304, 5), segment);
+    end
+    wait_stores();
+    wait_quiet();
+    measure_release("page in one buffer and one summary", OP_SCOPE, '0, '0, first_cycles, overhead);
+
+    // Allow the segments held in both places once more, as the specification does
+    check(overhead >= 0 && overhead <= 40 + 64,
+          $sformatf("release overhead %0d cycles, limit 40 and 64 segments held twice", overhead));
+    for (int segment = 0; segment < 64; segment++) begin
+      put_store(0, page_at(2306, 6), segment);
+    end
+    for (int index = 0; index < 16; index++) begin
+      put_store(0, page_at(2307, 100 + index), 1);
+    end
+    for (int segment = 0; segment < 64; segment++) begin
+      put_store(1, page_at(2306, 6), segment);
+    end
+    wait_stores();
+    wait_quiet();
+    measure_release("page in one sub-bank's buffer and another's summary", OP_SCOPE, '0, '0,
+                    first_cycles, overhead);
+    check(overhead >= 0 && overhead <= 40, $sformatf("release overhead %0d cycles, limit 40", overhead));
+  endtask
+
+  // Replay the protocol model counterexamples
+  string counterexamples [$] = '{"store_beside_release"};
+
+  task automatic test_counterexample();
+    foreach (counterexamples[index]) begin
+      $display("counterexample: %s", counterexamples[index]);
+      case (counterexamples[index])
+        "store_beside_release": begin
+          for (int offset = 0; offset < 6; offset++) begin
+            put_store(offset % 4, page_at(11, offset), 1);
+            wait_stores();
+            rel_pause = 1'b1;
+            put_release(OP_SCOPE);
+            tick(offset % 3);
+            put_store(offset % 4, page_at(11, offset), 2);
+            put_store((offset + 1) % 4, page_at(11, offset), 3);
+            rel_pause = 1'b0;
+            wait_stores();
+            wait_completions();
+            check(sb.dirty_count() <= 2, $sformatf("%0d pairs dirty after the release", sb.dirty_count()));
+            clean_release();
+          end
+        end
+        default: begin
+          sb.fail($sformatf("no scenario for counterexample %s", counterexamples[index]));
+        end
+      endcase
+    end
+  endtask
+
+  // Test every register and the ring
+  task automatic test_registers();
+    logic [31:0] expected [5][8];
+    int unknown_top = 6;
+    logic [31:0] pattern;
+    logic [31:0] data;
+    int number [$];
+    int unknown [3] = '{8, 63, 255};
+    logic [RING_W-1:0] frame;
+    int accepted;
+
+    $display("registers: known traffic");
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < bank + 2; index++) begin
+        put_store(bank, page_at(3, 10 * bank + index), 1);
+        put_store(bank, page_at(3, 10 * bank + index), 2);
+      end
+    end
+    wait_stores();
+    clean_release();
+
+    $display("registers: read every register of the five nodes");
+    for (int node = 0; node < 4; node++) begin
+      expected[node][0] = {16'h4c32, 8'd16, 6'd0, 2'(node)};
+      expected[node][1] = sb.stores[node];
+      expected[node][2] = node + 2;
+      expected[node][3] = 0;
+      expected[node][4] = 0;
+      expected[node][5] = 1;
+      expected[node][6] = node + 2;
+      expected[node][7] = 0;
+      expected[node][4] = node + 2;
+      for (int address = 0; address < 8; address++) begin
+        ring_expect_read(node, address, expected[node][address], '1, "after reset and one release");
+      end
+    end
+    expected[4][0] = 32'h4c54_0000;
+    expected[4][1] = sb.releases_accepted;
+    expected[4][2] = sb.releases_completed;
+    expected[4][3] = sb.requests_issued;
+    expected[4][4] = 0;
+    expected[4][5] = status_value(sb.credits, 0, sb.open_epoch());
+    expected[4][6] = 0;
+    expected[4][7] = 0;
+    for (int address = 0; address < 8; address++) begin
+      ring_expect_read(4, address, expected[4][address], '1, "after reset and one release");
+    end
+
+    $display("registers: write every register, then read back");
+    for (int node = 0; node < 5; node++) begin
+      for (int address = 0; address < 8; address++) begin
+        pattern = {8'hc0 | 8'(node), 8'(address), 16'h5a5a};
+        ring_write(node, address, pattern);
+        if (address == 7) begin
+          expected[node][7] = pattern;
+        end
+      end
+      foreach (unknown[index]) begin
+        ring_write(node, unknown[index], 32'hffff_ffff);
+      end
+    end
+    for (int node = 0; node < 5; node++) begin
+      for (int address = 0; address < 8; address++) begin
+        ring_expect_read(node, address, expected[node][address], '1, "after writes to every register");
+      end
+      foreach (unknown[index]) begin
+        ring_expect_read(node, unknown[index], 0, '1, "unknown address");
+      end
+    end
+    ring_write(4, unknown_top, 32'hffff_ffff);
+    ring_expect_read(4, unknown_top, 0, '1, "unknown address");
+
+    $display("registers: frames to missing nodes and frames already served");
+    for (int node = 5; node < 8; node++) begin
+      ring_send(ring_frame(1'b0, node, 0, 32'h0bad_0000 | node), accepted);
+      number.push_back(accepted);
+      ring_send(ring_frame(1'b1, node, 7, 32'h0bad_1000 | node), accepted);
+      number.push_back(accepted);
+    end
+    frame = ring_frame(1'b1, 1, 7, 32'hdead_beef);
+    frame[3] = 1'b1;
+    ring_send(frame, accepted);
+    number.push_back(accepted);
+    foreach (number[index]) begin
+      ring_wait(number[index], frame);
+    end
+    ring_expect_read(1, 7, expected[1][7], '1, "scratch after a served frame passed");
+
+    $display("registers: back-pressure on ring_out_ready");
+    number.delete();
+    ring_out_ready_percent = 0;
+    accepted = ring_accepted;
+    for (int index = 0; index < 40; index++) begin
+      ring_send(ring_frame(1'b0, index % 5, 7, '0), data);
+      number.push_back(data);
+    end
+    tick(2000);
+    $display("  %0d of 40 frames entered while ring_out_ready was low", ring_accepted - accepted);
+    check(ring_accepted - accepted < 40, "ring took every frame while its output was blocked");
+    check(ring_result.num() > 0, "no ring results at all");
+    ring_out_ready_percent = 30;
+    foreach (number[index]) begin
+      ring_wait(number[index], frame);
+      check(frame[35:4] == expected[index % 5][7], $sformatf("scratch of node %0d reads %h after back-pressure",
+                                                            index % 5, frame[35:4]));
+    end
+    ring_out_ready_percent = 100;
+  endtask
+
+  // Run constrained-random traffic
+  task automatic test_random();
+    int percent [4] = '{100, 100, 50, 15};
+    logic [31:0] data;
+
+    link.done_random_order = 1'b1;
+    link.done_min = 0;
+    link.done_max = 30;
+    cmp_ready_percent = 60;
+    ring_out_ready_percent = 50;
+    traffic_start();
+    for (int phase = 0; phase < 10; phase++) begin
+      link.credit_percent = percent[$urandom_range(3)];
+      link.set_depth($urandom_range(48, 4));
+      traffic_store_percent = $urandom_range(50, 10);
+      traffic_new_percent = $urandom_range(25, 3);
+      traffic_release_permille = $urandom_range(30, 5);
+      for (int bank = 0; bank < 4; bank++) begin
+        store_idle_percent[bank] = $urandom_range(40);
+      end
+      $display("random: phase %0d, credit %0d%% of cycles, depth %0d, stores %0d%%, new pages %0d%%", phase,
+               link.credit_percent, link.depth, traffic_store_percent, traffic_new_percent);
+
+      // Starve the link for a while in some phases
+      if ($urandom_range(5) == 0) begin
+        link.credit_hold = 1'b1;
+        tick($urandom_range(300, 50));
+        link.credit_hold = 1'b0;
+      end
+      tick(500);
+      ring_read($urandom_range(4), 0, data);
+    end
+    link.credit_hold = 1'b0;
+    link.credit_percent = 100;
+    link.set_depth(32);
+    link.done_max = 8;
+    traffic_stop();
+    clean_release(10000);
+    cmp_ready_percent = 100;
+    for (int bank = 0; bank < 4; bank++) begin
+      ring_expect_read(bank, 1, sb.stores[bank], '1, "stores accepted");
+    end
+    ring_expect_read(4, 1, sb.releases_accepted, '1, "releases accepted");
+    ring_expect_read(4, 2, sb.releases_completed, '1, "releases completed");
+    ring_expect_read(4, 3, sb.requests_issued, '1, "requests issued");
+    ring_expect_read(4, 4, 0, '1, "done errors");
+  endtask
+
+  // Run the selected test
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    for (int bank = 0; bank < 4; bank++) begin
+      st_addr[bank] = '0;
+      store_idle_percent[bank] = 0;
+    end
+    link.reset();
+    $display("test %s seed %0d clk period %0.4f ns", test_name, seed, period_ns);
+
+    // Apply both resets
+    @(negedge clk);
+    main_reset_left = 10;
+    ring_reset_left = 4;
+    tick(12);
+    wait_link_up();
+    wait(ring_rst_n);
+    tick(100);
+
+    case (test_name)
+      "workload":       test_workload();
+      "range":          test_range();
+      "reset_main":     test_reset_main();
+      "reset_ring":     test_reset_ring();
+      "credit":         test_credit();
+      "review":         test_review();
+      "late_review":    test_late_review();
+      "counterexample": test_counterexample();
+      "registers":      test_registers();
+      "random":         test_random();
+      default: begin
+        sb.fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+
+    finish_test();
+  end
+
+  task automatic finish_test();
+    wait_quiet();
+    check(sb.outstanding.size() == 0, "releases outstanding at the end");
+    $display("test %s: %0d cycles, %0d releases, %0d requests, %0d errors", test_name, cycle,
+             sb.releases_completed, sb.requests_issued, sb.errors);
+    if (sb.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL test %s", test_name);
+    end
+    $finish;
+  endtask
+
+endmodule
