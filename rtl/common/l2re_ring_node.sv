@@ -45,6 +45,8 @@ module l2re_ring_node (
   logic        access_error;
   logic [31:0] access_rdata;
   logic        main_up;
+  logic [1:0]  settle_count;
+  logic        settled;
 
   assign addressed = (in_data[NODE_HIGH:NODE_LOW] == node) & !in_data[SERVED_BIT];
   assign access_start = (state == NODE_ACCESS) & main_up & access_idle;
@@ -57,7 +59,7 @@ module l2re_ring_node (
     end else begin
       case (state)
         NODE_IDLE: begin
-          if (in_valid) begin
+          if (in_valid & settled) begin
             frame <= in_data;
             if (addressed) begin
               state <= NODE_ACCESS;
@@ -94,8 +96,21 @@ module l2re_ring_node (
     end
   end
 
-  // Refuse frames while the ring domain is in reset
-  assign in_ready = ring_rst_n & (state == NODE_IDLE);
+  // Wait three ring cycles after a ring reset before taking a frame. The
+  // bridge's synchronisers restart from 0 and would report the main domain
+  // as down for two cycles although it runs.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      settle_count <= '0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 2'd1;
+    end
+  end
+
+  assign settled = (settle_count == 2'd3);
+
+  // Refuse frames while the ring domain is in reset or settling
+  assign in_ready = ring_rst_n & settled & (state == NODE_IDLE);
   assign out_valid = (state == NODE_FORWARD);
   assign out_data = frame;
 
