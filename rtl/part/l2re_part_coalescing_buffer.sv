@@ -81,7 +81,7 @@ module l2re_part_coalescing_buffer
 
   // Merge or allocate the head store
   // A clean candidate is overwritten without a victim, since it holds no bit.
-  assign may_consume = head_valid & ~head_pending & ~pass_start;
+  assign may_consume = head_valid & ~head_pending;
   assign merge = may_consume & any_hit;
   assign allocate = may_consume & ~any_hit & ~hold & (~candidate_dirty | victim_room);
   assign head_consume = merge | allocate;
@@ -118,7 +118,8 @@ module l2re_part_coalescing_buffer
   end
 
   // Update valid and pending flags and the victim pointer
-  // A migration frees an emitted entry only when no store merges into it.
+  // A migration frees an emitted entry only when no store merges into it. A store that merges in the
+  // first cycle of a walk is covered by the pass, so it flags its entry even when the map was empty.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid_q <= '0;
@@ -132,7 +133,7 @@ module l2re_part_coalescing_buffer
           entry_valid_q[i] <= 1'b0;
         end
         if (pass_start) begin
-          pending_q[i] <= entry_valid_q[i] & (|entry_map[i]) & in_range[i];
+          pending_q[i] <= entry_valid_q[i] & ((|entry_map[i]) | merge_select[i]) & in_range[i];
         end else if (emit[i]) begin
           pending_q[i] <= 1'b0;
         end

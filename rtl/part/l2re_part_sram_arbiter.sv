@@ -36,6 +36,7 @@ module l2re_part_sram_arbiter
 );
 
   logic             prefer_walker_q;
+  logic             update_issued_q;
   logic             update_ready;
   logic             walker_ready;
   logic [SET_W-1:0] update_set;
@@ -44,7 +45,9 @@ module l2re_part_sram_arbiter
 
   // Give the port to a due write first, then alternate reads
   // A walker read holds two record slots and an update one, for the records that its merge can make.
-  assign update_ready = update_request & ~write_valid & (slots_free >= 4'd1);
+  // Updates never issue in consecutive cycles. Back-to-back updates write in back-to-back cycles three
+  // later and block the next two reads, which loses port cycles to a stream of new pages.
+  assign update_ready = update_request & ~update_issued_q & ~write_valid & (slots_free >= 4'd1);
   assign walker_ready = walker_request & ~write_valid & (slots_free >= 4'd2);
   assign walker_grant = walker_ready & (~update_ready | prefer_walker_q);
   assign update_grant = update_ready & ~walker_grant;
@@ -52,8 +55,12 @@ module l2re_part_sram_arbiter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prefer_walker_q <= 1'b0;
-    end else if (update_ready && walker_ready) begin
-      prefer_walker_q <= ~walker_grant;
+      update_issued_q <= 1'b0;
+    end else begin
+      if (update_ready && walker_ready) begin
+        prefer_walker_q <= ~walker_grant;
+      end
+      update_issued_q <= update_grant;
     end
   end
 
