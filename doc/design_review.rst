@@ -10,7 +10,8 @@ tables say, and the specification holds the fixed rules. Each finding names the
 bench run, model or script that covers it.
 
 The bench runs are given by their ``test=`` names. ``make model`` runs the two
-protocol models. The four-state reset check and the utilisation script are the
+protocol models, and a model run is one of its runs, named as in the
+specification's Protocol models section. The four-state reset check and the utilisation script are the
 project's own scripts of those names.
 
 First review
@@ -156,18 +157,21 @@ which makes it the first path to watch in revision B0.
 Second review
 =============
 
-A second reading of the plan and the requirements gave five more cases. The
-protocol models' counterexamples are replayed by ``test=counterexample``.
+A second reading of the plan and the requirements gave five more cases. Cases
+1 to 4 are fixed in the RTL. Each is covered by a directed test in
+``test=late_review``, by its protocol model scenario in
+``test=counterexample``, and by the model run named in the table, which takes
+the fix out and must then fail.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 36 8 30 22
+   :widths: 4 34 8 32 22
 
    * - #
      - failing case
      - severity
      - fix
-     - status
+     - status and cover
    * - 1
      - A scope release toggles the epoch bit. One cycle before the command
        arrives, the summary update reads unmarked set 3 for a displaced page
@@ -180,7 +184,8 @@ protocol models' counterexamples are replayed by ``test=counterexample``.
      - A set is marked when its update is issued, and no update is issued from
        the command's first cycle until the first pass ends. A fill's stamp is
        taken at issue.
-     - fix in the plan; test in ``test=late_review``, ``make model``
+     - fixed in the RTL. ``test=late_review``, ``test=counterexample``, model
+       run ``pipeline_mark_at_fill``
    * - 2
      - During a scope walk the walker reads set 9, which holds only page P
        with the old stamp. The update then reads set 9 to add segment 5 of P.
@@ -188,10 +193,11 @@ protocol models' counterexamples are replayed by ``test=counterexample``.
        forwarding applies. The update hits P in its stale row and writes it
        back, but the set stays unmarked and segment 5 is never written back.
      - serious
-     - The walker's emptying of a set counts as a write in flight. An update
-       that has read the set receives an empty row, fills with the current
-       stamp, and its mark overrides the walker's clear.
-     - fix in the plan; test in ``test=late_review``, ``make model``
+     - The walker's emptying of a set counts as a changed row. An update that
+       has read the set receives an empty row, fills with the current stamp,
+       and its mark overrides the walker's clear.
+     - fixed in the RTL. ``test=late_review``, ``test=counterexample``, model
+       run ``pipeline_emptying_not_forwarded``
    * - 3
      - With no credit, store A to a new page waits in the input register.
        Because ``st_ready`` is registered, store B is accepted in the next
@@ -199,10 +205,11 @@ protocol models' counterexamples are replayed by ``test=counterexample``.
        the first pass emits only one waiting store, and B allocates after the
        pass without a request.
      - serious
-     - The store input has two registers, and the first pass emits both
-       waiting stores. Neither allocates between the start of the pass and its
-       own emission.
-     - fix in the plan; test in ``test=late_review``, ``make model``
+     - The store input has two registers, the head and the skid, and the
+       first pass emits both waiting stores. Neither merges nor allocates
+       between the start of the pass and its own emission.
+     - fixed in the RTL. ``test=late_review``, ``test=counterexample``, model
+       run ``pipeline_pass_one_register``
    * - 4
      - A migration emits entry 5 (page P, segment 1) in the same cycle in
        which a store to segment 2 of P hits it. The new bit is kept, but the
@@ -211,7 +218,8 @@ protocol models' counterexamples are replayed by ``test=counterexample``.
      - serious
      - A migration frees an entry only if no store merges into it in that
        cycle. Otherwise the entry stays valid with only the new bit.
-     - fix in the plan; test in ``test=late_review``, ``make model``
+     - fixed in the RTL. ``test=late_review``, ``test=counterexample``, model
+       run ``pipeline_migration_frees_merged``
    * - 5
      - On one sub-bank with a 16-entry buffer, page P's 64 segments are stored,
        P is displaced into the summary by 16 other pages, and its 64 segments
@@ -227,5 +235,49 @@ protocol models' counterexamples are replayed by ``test=counterexample``.
        page until every partition has passed it. Every covered segment is
        still requested, so release ordering holds, and only the D + 40 bound
        is broken.
-     - open, a known weakness stated in the specification; measured in
-       ``test=late_review``
+     - open, a known miss of the 40-cycle bound. ``test=late_review``
+       measures it as ``duplicate_release_overhead_cycles``, about 75 cycles
+       against 40.
+
+Protocol models
+===============
+
+The two protocol models were run after the second review, with every fix of
+both reviews in. They found two more hazards, which the specification's rules
+now prevent. Each model run named below takes the fix out and must then fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Pages A and B share set 0. A range walk of B reads set 0, emits B and
+       must write back the row that keeps A. While that write-back waits for
+       the port behind record back-pressure, an update merges segment 1 of A
+       into set 0 and writes its row. The older walker row then lands over it,
+       and segment 1 is lost for every later release.
+     - serious
+     - The older row must never land after the newer one. In the RTL a write
+       takes the port three cycles after its read and never waits, because a
+       due write goes before any read, and a changed row is forwarded to an
+       operation of the same set one or two cycles behind.
+     - ``test=counterexample`` (older walker write-back), model run
+       ``pipeline_walker_write_after_update``
+   * - 2
+     - A store to page P waits in an input register when a walk begins, and P
+       is in a buffer entry. If the waiting store may merge before its own
+       emission, it can merge into P's entry in the cycle in which the pass
+       emits that entry. The new bit stays in the entry, the store no longer
+       waits, and the walk sends neither.
+     - serious
+     - A store that waits in an input register when the walk begins neither
+       merges nor allocates until the pass has emitted it. A head that hits
+       in the command's first cycle merges then, and its entry is flagged for
+       the pass.
+     - ``test=counterexample`` (waiting store merging into an entry as it is
+       emitted), model run ``pipeline_waiting_store_merges``

@@ -104,15 +104,17 @@ port                                during            after
                                     lost
 ``cmp_ready``                       ignored
 ``wb_valid``                        0                 nothing until a credit
-``wb_link_up``                      0                 1 from the top's first
-                                                      edge out of reset
+``wb_link_up``                      0                 1 from the third rising
+                                                      edge after ``rst_n``
+                                                      rises
 ``wb_credit``, ``wb_done``          ignored           counted while
                                                       ``wb_link_up`` is 1
 ring ports                          run on            unchanged
 ==================================  ================  =========================
 
-The ring domain is not reset. While the main domain is in reset, a frame
-addressed to any node comes back served with the error flag and nothing done.
+The ring domain is not reset. While the main domain is in reset, and for
+64 ``clk`` cycles after, a frame addressed to any node comes back served with
+the error flag and nothing done.
 A frame being served when the main reset is asserted or released comes back
 either served normally or with the error flag, never half done, and the effect
 of a write served just before the reset is lost with it.
@@ -147,7 +149,8 @@ on.
 ==================================  ================  =========================
 port                                during            after
 ==================================  ================  =========================
-``ring_in_ready``                   0                 rises when the top's ring
+``ring_in_ready``                   0                 rises three ring cycles
+                                                      after the top's ring
                                                       domain leaves reset, and
                                                       a frame offered then is
                                                       taken
@@ -166,7 +169,8 @@ Register ring
 
 The ring carries 48-bit frames from ``ring_in`` through the top's node
 (node 4) and the partitions (nodes 0 to 3) to ``ring_out``. Every hop is a
-valid/ready transfer on ``ring_clk``, and ``ring_in_ready`` is registered.
+valid/ready transfer on ``ring_clk``, and ``ring_in_ready`` is decoded from
+the top node's registers.
 Drive ``ring_in_valid`` and ``ring_in_data`` from registers on ``ring_clk`` and
 keep within the 50% budget.
 
@@ -181,9 +185,9 @@ send it again 100 ``clk`` cycles after the main reset has ended.
 
 You may send frames back to back. With ``ring_out_ready`` high, a frame comes
 back within 64 ``ring_clk`` cycles when it is alone on the ring. A node serves
-a frame by crossing into ``clk`` with a toggle handshake through two-flop
-synchronisers, so most of this time is the two crossings. A frame that a node
-only forwards passes it in a cycle or two.
+a frame by crossing into ``clk`` with a four-phase request and acknowledge
+handshake through two-flop synchronisers, so most of this time is the
+crossings. A frame that a node only forwards passes it in a cycle or two.
 
 Scan
 ====

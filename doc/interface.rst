@@ -11,7 +11,9 @@ Conventions
 
 Every port is synchronous to ``clk`` unless the table names ``ring_clk``.
 Every functional output is driven by a register, also the top's ``stN_ready``,
-which passes straight from a partition register.
+which passes straight from a partition register. The ring handshakes
+(``ring_in_ready``, ``ring_out_valid``) are small decodes of the ring node's
+state registers. No output depends on an input in the same cycle.
 
 A valid/ready transfer happens in a cycle in which both are high at the rising
 clock edge. The block never requires you to hold an input that it has not
@@ -84,7 +86,7 @@ Ports of l2re_top
    * - ``rel_ready``
      - out
      - 1
-     - a release can be taken, high while at most two are outstanding
+     - a release can be taken
    * - ``cmp_valid``
      - out
      - 1
@@ -158,20 +160,36 @@ Store ports
 -----------
 
 A store is accepted in a cycle in which ``stN_valid`` and ``stN_ready`` are
-both high. ``stN_ready`` is registered. Stores to pages already held in the
-partition's coalescing buffer are accepted in every cycle. Stores that each
-open a new page are accepted at one per two cycles or better. Both rates hold
-while the writeback link has credit, also during a release, except that the
-start of each walk can cost a port up to two cycles. ``stN_ready`` can drop at
-any time, and the source must offer the store again.
+both high. ``stN_ready`` is registered. It is low for the cycle after a store
+that opens a new page reaches the coalescing buffer, and while a store waits.
+It can drop at any time, and the source must offer the store again.
+
+=================================  =========================================
+stores                             accepted at
+=================================  =========================================
+to pages held in the partition's   one per cycle, also during a release,
+coalescing buffer                  unless a new-page store waits ahead
+each opening a new page            one per two cycles outside walks, while
+                                   the writeback link has credit
+=================================  =========================================
+
+During a walk's first pass a store that opens a new page waits until the pass
+ends, and the stores behind it wait too. For the rest of the walk the walker
+shares the summary with the new pages, which can slow to about one per four
+cycles. When the link has no credit, new pages stop once the partition's
+buffers are full.
 
 Release commands and completions
 --------------------------------
 
 A release is accepted in a cycle in which ``rel_valid`` and ``rel_ready`` are
-both high. ``rel_ready`` is high only while at most two releases are
-outstanding. A release is outstanding from its acceptance until its completion
-is taken at ``cmp_``. At most three are outstanding.
+both high. A release is outstanding from the cycle after its acceptance up to
+and including the cycle in which its completion is taken at ``cmp_``.
+Out of reset, ``rel_ready`` is high in a cycle exactly when at most two
+releases are outstanding in it, so at most three are outstanding. It rises with
+``wb_link_up`` at the third rising ``clk`` edge after ``rst_n`` rises (the
+fourth if ``rst_n`` rises too close to an edge to be seen by it). Operation 3
+is carried out as a scope release.
 
 A range release and a migration cover pages ``rel_first`` to ``rel_last``
 inclusive. If ``rel_first`` is above ``rel_last`` the release covers nothing
@@ -184,8 +202,11 @@ such request carries the release's epoch or that of an earlier release. Every
 request of the release's epoch is done before its completion is offered.
 
 Completions are offered in the order in which the releases were accepted,
-with their tags. A release whose epoch has nothing outstanding completes as
-soon as its markers have arrived and every earlier release has completed.
+with their tags. ``cmp_valid`` and ``cmp_tag`` hold until the completion is
+taken, and ``cmp_valid`` is then low for at least one cycle, so completions
+come at most one every two cycles. A release whose epoch has nothing
+outstanding completes as soon as its markers have arrived and every earlier
+release has completed.
 
 The bounds, measured without contention (no other release outstanding, an
 empty queue, credit throughout):
@@ -198,22 +219,30 @@ empty queue, credit throughout):
   pages outside the range, when the walk starts. The set window is described
   in the specification.
 * The last request of a scope release is issued at most D + 40 cycles after
-  it, where D is the number of dirty pairs of a segment number and a sub-bank
-  when the release is accepted. This also needs that no store is accepted until
-  the last request. A page that is held in the coalescing buffer and in the
-  summary of one partition can be requested twice and can exceed this bound
-  (a known weakness).
+  it. This also needs that no store is accepted until the last request.
+
+D counts the dirty segments of each sub-bank separately. It is the number of
+pairs of a segment number and a sub-bank for which a store was accepted at
+that sub-bank's port before the release, with no request naming that pair
+issued between the store and the release. A segment dirty in three sub-banks
+counts three times, even when one request names all three. Stores to one
+segment of one sub-bank count once.
+
+A page held in the coalescing buffer and in the summary of one partition when
+the walk starts is requested twice and can exceed the D + 40 bound by the
+number of its segments held in both. This is a known miss of this revision.
 
 Writeback link
 --------------
 
-``wb_link_up`` rises with ``rel_ready`` at the first edge at which the top
-leaves main reset, and falls at the first edge after ``rst_n`` is asserted.
-``wb_credit`` and ``wb_done`` are counted only in cycles in which
-``wb_link_up`` is high. The credit counter starts at 0, holds up to 255
-credits, and each request uses one. A credit pulse can allow a request from
-the next cycle on. A credit that finds 255 credits held is lost, so you must
-not grant more than 255 beyond the requests that you have received.
+``wb_link_up`` rises with ``rel_ready`` at the third rising ``clk`` edge after
+``rst_n`` rises (the fourth if ``rst_n`` rises too close to an edge), and falls
+at the first edge after ``rst_n`` is asserted. ``wb_credit`` and ``wb_done``
+are counted only in cycles in which ``wb_link_up`` is high, the first such
+cycle included. The credit counter starts at 0, stops at 255, and each request
+uses one. A credit pulse in cycle c allows ``wb_valid`` in cycle c + 2 at the
+earliest. A credit that finds 255 credits held is lost, so you must not grant
+more than 255 beyond the requests that you have received.
 
 A request is one cycle with ``wb_valid`` high. At most one request leaves per
 cycle. The requests of one record leave in ascending segment order. Otherwise
@@ -222,12 +251,14 @@ A request names only pairs of a segment number and a sub-bank that were stored
 at that sub-bank's port since the last main reset.
 
 Each ``wb_done`` pulse answers one request of the epoch ``wb_done_epoch``
-that appeared at ``wb_valid`` in an earlier cycle. A done for an epoch that has
-no request outstanding is counted in the done-error register and is otherwise
-ignored, so no counter goes below zero. A done sent in the cycle of its
-request or earlier is a fault of the sender, and whether it is counted or
-taken as an error is free. After a main reset you must send no credit and no
-done for requests issued before it.
+that appeared at ``wb_valid`` in the same cycle or an earlier one. A done in
+the same cycle as a request of its epoch is counted against that request. A
+done for an epoch that has no request outstanding is counted in the
+done-error register and is otherwise ignored, so no counter goes below zero.
+A done sent before its request is a fault of the sender, and whether it is
+counted or taken as an error is free. After a main reset you must send no
+credit and no done for requests issued before it. At most 65,535 requests of
+one epoch may be outstanding without their dones.
 
 Ports of l2re_part
 ==================
@@ -305,9 +336,11 @@ The top sends a command only when it has seen ``cmd_ready`` high from all four
 partitions and every marker of the previous walk has arrived. It sends the
 same command to all four in the same cycle. ``cmd_ready`` falls no later than
 the cycle after the command is captured and rises again only after the
-partition has made the walk's marker, which can still wait for a credit. The partition's first record of a
-walk can appear on ``rec_valid`` five cycles after the cycle in which its
-command register holds the command.
+partition has made the walk's marker, which can still wait for a credit. A
+command with ``cmd_op`` 3 is walked as a scope release. The partition's first
+walker record can appear on ``rec_valid`` five cycles after the first cycle in
+which its command register holds the command, and a first-pass record two
+cycles after it.
 
 Record stream
 -------------
@@ -356,7 +389,8 @@ address
 read                                   data replaced by the register value,
                                        served 1, an unknown address reads 0
 any access while the node's main       nothing done, data unchanged, served 1,
-domain is in reset                     error 1
+domain is in reset, or out of it for   error 1
+less than 64 ``clk`` cycles
 node number 5 to 7, or served already  passed through unchanged
 =====================================  ========================================
 
@@ -365,9 +399,14 @@ Frames leave ``ring_out`` in the order in which they entered ``ring_in``. With
 64 ``ring_clk`` cycles of its transfer at ``ring_in``. Each node holds one frame
 at a time.
 
-After a main reset ends, a node may still serve frames with the error flag
-for a short time while its bridge settles. A frame that reaches its node
-100 ``clk`` cycles or more after the main reset ends is served normally.
+A node serves a frame through a four-phase request and acknowledge handshake
+with its ``clk`` domain. After a main reset ends, a node serves frames with the
+error flag until its main domain has been out of reset for 64 ``clk`` cycles
+and the ring side has seen it, which takes two or three more ring cycles. A
+frame that reaches its node 100 ``clk`` cycles or more after the main reset
+ends is served normally, with the ring clock at 200 MHz. After a ring reset a
+node takes no frame for three ring cycles after its ring domain leaves
+reset.
 
 Registers
 =========
@@ -390,7 +429,8 @@ address  name      type  contents
 0x04     records   ro    records sent on ``rec_``, markers excluded
 0x05     walks     ro    walks done (markers sent)
 0x06     entries   ro    valid coalescing-buffer entries now, 0 to
-                         ``CB_DEPTH``
+                         ``CB_DEPTH``, entries left with an empty map
+                         by a release included
 0x07     scratch   rw    any value, reset 0
 =======  ========  ====  ====================================================
 
@@ -411,8 +451,8 @@ address  name       type  contents
 0x07     scratch    rw    any value, reset 0
 =======  =========  ====  ====================================================
 
-Address 0x06 and every address from 0x08 up read 0 and ignore writes on both
-kinds of node.
+On the top, address 0x06 reads 0 and ignores writes. On both kinds of node,
+every address from 0x08 up reads 0 and ignores writes.
 
 Where requests meet
 ===================
@@ -453,20 +493,22 @@ A store and a walk
 A store accepted in a cycle before the release was accepted is covered by
 that release if its page is in range. A store accepted in the same cycle as
 the release or later may be requested by it or by a later release, and the
-choice is free. A store that merges into a buffer entry in the cycle in which
-the first pass emits that entry keeps its bit. If the release is a migration,
-that entry stays valid with only the new bit. A store waiting in an input
-register when the walk starts is emitted by the first pass and allocates
-afterwards.
+choice is free. In particular a store that merges into a buffer entry in the
+cycle in which the walk emits that entry, or that waits at the store port
+while the walk starts, is requested again by a later release. If the release
+is a migration, the entry that such a store merges into stays valid.
 
 Records of one page from several partitions
 -------------------------------------------
 
-Records of equal page and equal label that are heads of their partitions'
-streams in the same cycle are combined into one record with several bits of
-``wb_banks``. Otherwise each gives its own requests. During a walk the merge
-waits until every partition whose marker is still to come shows a head, so
-walker records of one page usually meet. Which of the two happens, and the
+Records of equal page, equal label and equal segment map that are heads of
+their partitions' streams in the same cycle are combined into one record with
+several bits of ``wb_banks``. Records of one page with different maps are
+never combined, so every sub-bank named in ``wb_banks`` stored that segment.
+Otherwise each record gives its own requests. During a walk the merge waits
+until every partition whose marker is still to come shows a head, so walker
+records of one page usually meet. Among heads of equal page the lowest
+partition goes first. Whether two records of one page are combined, and the
 order of the requests, is free. Records of one page from one partition are
 never combined.
 
@@ -488,9 +530,10 @@ while an earlier walk runs waits for that walk's four markers before its own
 walk starts. Completions are offered in acceptance order, so a release whose
 requests are all done still waits for every earlier one.
 
-A completion taken at ``cmp_`` frees its epoch at the next edge. Whether
-``rel_ready`` rises in the cycle after that is the block's choice, and a
-release offered meanwhile simply waits.
+A completion taken at ``cmp_`` frees its epoch at the next edge, and
+``rel_ready`` is high in the next cycle if at most two releases are then
+outstanding. A release and a completion in the same cycle leave the count
+unchanged.
 
 A done, a credit and a request in one cycle
 -------------------------------------------
@@ -498,8 +541,9 @@ A done, a credit and a request in one cycle
 A done and a credit in one cycle are both counted. The credit raises the
 credit counter and the done lowers its epoch's count of requests not done. A
 request and a credit in one cycle use and add one credit, and the request
-needs a credit held before that cycle. A done in the same cycle as a request
-of its epoch answers a request that appeared earlier, as above.
+needs a credit that was pulsed two or more cycles before it. A done in the
+same cycle as a request of its epoch is counted against that request, never as
+an error.
 
 Two ring frames to one register
 -------------------------------

@@ -49,14 +49,15 @@ registers it. A store sets one dirty bit, the bit of its segment, for its
 page and its sub-bank. Bits are conservative. An ordinary L2 eviction does not
 clear them, and only a writeback request of a release or an early flush does.
 
-The partition has two store input registers. A registered store hits or
-allocates in the coalescing buffer in one cycle, so the next store to the same
-page merges into the entry that it found or made. A store that opens a new
-page costs its port one bubble, which keeps new pages at one per two cycles at
-most, the rate at which the summary takes displaced entries. Stores are taken
-in the order of acceptance. The second input register exists because
-``st_ready`` is registered. It is already high in the cycle after a store is
-accepted, before the partition knows whether that store hits.
+The partition has two store input registers, the head and the skid behind it.
+A store accepted at a clock edge is in the head in the next cycle, where it
+hits or allocates in the coalescing buffer in that one cycle, so the next store
+to the same page merges into the entry that it found or made. Stores are taken
+in the order of acceptance. The skid exists because ``st_ready`` is
+registered. It is already high in the cycle after a store is accepted, before
+the partition knows whether that store hits, and the skid takes the store that
+arrives meanwhile. ``st_ready`` is low for the cycle after a head that misses,
+which is the one bubble of each new page, and whenever the skid will be full.
 
 Coalescing buffer and victim buffer
 -----------------------------------
@@ -65,9 +66,10 @@ The coalescing buffer has ``CB_DEPTH`` entries (16 planned, 8 to 24
 accepted). Each entry holds a page, a 64-bit segment map and a valid bit. A
 store that misses allocates the entry that a round-robin pointer names. If that
 entry holds bits, it is displaced into the two-entry victim buffer, which holds
-it until the summary update takes it. An entry without bits is simply
-overwritten. A store never hits in the victim buffer, so a page can be held in
-the victim buffer and in the coalescing buffer at once.
+it until the summary update takes it. An entry without bits (left valid with an
+empty map by a release) is overwritten and makes no victim. An allocation waits
+while the victim buffer is full. A store never hits in the victim buffer, so a
+page can be held in the victim buffer and in the coalescing buffer at once.
 
 Summary and set-dirty vector
 ----------------------------
@@ -80,24 +82,59 @@ SRAM (``sram_256x128``) holds each way's 64-bit segment map.
 The summary update takes one victim entry at a time. It reads the set in both
 SRAMs, merges, and writes the set back. The result is a hit (the maps are
 ORed), a fill of a free way, or the displacement of the way that the
-replacement bit names. A displaced way leaves at once as an early flush
-record, which requests writeback of its segments. A fill stamps the way with
-the partition's epoch bit as it stands when the update is issued. A hit keeps
-the way's stamp.
+replacement bit names. After every update the replacement bit points away
+from the way that the update used. A displaced way leaves at once as
+an early flush record, which requests writeback of its segments. A fill stamps
+the way with the partition's epoch bit as it stands when the update is issued.
+A hit keeps the way's stamp, so older bits merged into it stay due for the
+next scope walk.
 
 The set-dirty vector has one register for each set. A set's bit is set when an
 update of that set is issued, and it is cleared by the walker when the set
 keeps no valid way. A clear bit means that the set's SRAM rows are not valid,
-so the SRAMs need no initialisation and an update of an unmarked set always
-fills way 0 without using what it read.
+so the SRAMs need no initialisation and an update of an unmarked set reads the
+set as empty. A mark and a clear of one set in the same cycle leave the set
+marked.
 
-The SRAM arbiter gives each SRAM one access per cycle. The walker and the
-summary update alternate when both wait. The merged row of a write in flight
-is forwarded to the next access to the same set, which uses it in place of
-the data that it reads.
-The walker's emptying of a set counts as a write in flight. An update that has
-already read the set then receives an empty row, fills with the current stamp
-and marks the set again, and its mark overrides the walker's clear.
+Summary pipeline
+----------------
+
+Both SRAMs share one address and one port, and every access to the summary
+goes through a pipeline of four stages. An operation is an update or a
+walker visit.
+
+=====  ========  ===========================================================
+cycle  stage     work
+=====  ========  ===========================================================
+c      read      the arbiter grants the port, the SRAMs are read, an update
+                 marks its set
+c+1    register  the SRAM row is registered, or the row of a write two ahead
+c+2    merge     the hit, fill or displacement of an update, or the ways that
+                 a walker visit emits, and the records that they make
+c+3    write     the new row is written, always for an update, and for a
+                 walker visit only when it emits a way and the set keeps one
+=====  ========  ===========================================================
+
+The write of an operation always takes the port three cycles after its read
+and never waits, because the arbiter serves a due write before any read. The
+port choice therefore depends only on registers. The walker's and the
+update's reads alternate when both wait. An update uses two port cycles (its
+read and its write), and updates are issued at most every other cycle, so two
+sets interleave. Back-to-back updates would write in back-to-back cycles and
+block the two reads behind them.
+
+A row that an operation has changed is forwarded from the write stage to a
+later operation of the same set, one cycle behind (into its merge stage) or
+two behind (into its register stage). An operation three or more behind reads
+the SRAM after the write or, after an emptying, finds the set unmarked. Because every write lands in issue order or is
+forwarded, a walker's write-back of a set can never land after the row of a
+later update that merged into the same set.
+
+The walker's emptying of a set counts as a changed row, although nothing is
+written. An update that has read the set then receives an empty row, fills
+with the current stamp and marks the set again. The walker's clear is dropped
+if an update of the same set is in its register stage, and an update issued in
+the cycle of the clear marks the set, which wins.
 
 Releases
 --------
@@ -111,7 +148,8 @@ a 4-bit tag.
 ``2'b00``  scope release        every page
 ``2'b01``  range release        pages ``rel_first`` to ``rel_last`` inclusive
 ``2'b10``  migration            as a range release, and frees the entries
-``2'b11``  scope release        as ``2'b00``
+``2'b11``  scope release        as ``2'b00``, and sent to the partitions as
+                                ``2'b00``
 =========  ===================  ==============================================
 
 A range does not wrap. When ``rel_first`` is above ``rel_last`` the range is
@@ -136,38 +174,62 @@ request issued after the store was accepted. That request must be done
 accepted in the same cycle as the release, or later, may be written back by
 it, which costs bandwidth but is never wrong.
 
-A walk in a partition runs in this order.
+A walk in a partition runs in this order. The command's first cycle is the
+cycle after the edge at which the partition captures ``cmd_valid``.
 
-1. In the command's first cycle the partition stops issuing summary updates
-   and allocations. Updates issued earlier complete, and their sets are
-   already marked. A scope release toggles the partition's epoch bit at the end
-   of that cycle.
-2. The first pass starts in the same cycle. It emits as records, one per
-   cycle, every coalescing-buffer entry, every victim-buffer entry and every
-   store waiting in the two input registers, each if it is in range. A waiting
-   store is emitted as a one-segment record and neither merges nor allocates
-   between the start of the pass and its own emission. Afterwards it is taken
-   as usual. An emitted victim-buffer entry is freed, because its bits have
+1. In the command's first cycle the partition issues no summary update and
+   makes no allocation. Updates issued earlier complete, and their sets are
+   already marked. A head store that hits merges into its entry as usual. A
+   scope release toggles the partition's epoch bit at the end of that cycle.
+2. At the end of the command's first cycle the first pass flags, among those
+   in range, every coalescing-buffer entry that holds bits or took the merge
+   of that cycle, every victim-buffer entry, and every store still waiting in
+   an input register (a head that missed, and the skid behind it). From the
+   next cycle it emits the flagged sources as records, one per cycle, in this
+   order: the head, the skid, buffer entries from 0 up, victim entries 0
+   and 1. A waiting store leaves as a one-segment record. The pass emits
+   nothing in a cycle in which the summary pipeline's merge stage holds an
+   operation or no record slot is free.
+3. A waiting store neither merges nor allocates until the pass has emitted it.
+   It is then taken as usual, so its bit is set once more and a later release
+   requests it again. Without this hold a waiting store could merge into an
+   entry in the cycle in which the pass emits that entry, and the walk would
+   miss it.
+4. The pass clears only the bits that it emitted, so a store that merges into
+   an entry in the cycle of its emission keeps its bit. A scope or range
+   release leaves an emitted entry valid with an empty map. A migration frees
+   the entries that it emits, except an entry into which a store merges in
+   that cycle, which stays valid with only the new bit. An emitted
+   victim-buffer entry is freed for every operation, because its bits have
    left as a record.
-3. The pass clears only the bits that it emitted, so a store that merges into
-   an entry in the cycle of its emission keeps its bit. A migration also frees
-   the entries that it emits, except an entry into which a store merges in that
-   cycle. That entry stays valid with only the new bit.
-4. Also in the command's first cycle, the walker starts its search of the
-   marked sets, masked to the command's set window. The window is set bits 7
-   to 0 of the first page up to those of the last page, wrapping at 255, or all
-   sets for a scope release or for a range of 256 pages or more. The walker
-   visits the marked sets of the window in ascending order. Its SRAM reads
-   start when the first pass has ended, so its records follow those of the
-   pass.
-5. Summary updates and allocations resume when the first pass has ended.
-   Fills issued from then on carry the new epoch bit.
-6. A scope walk emits and clears every valid way whose stamp differs from the
-   new epoch bit, and leaves the ways stamped after the walk began. A range
-   walk and a migration ignore the stamps and emit every valid way in range.
-   Every emitted way is invalidated. Because every scope walk clears every way
+5. Also in the command's first cycle, the walker starts its search of the
+   marked sets, masked to the command's set window, and visits the marked sets
+   of the window in ascending order. Its SRAM reads start when the first pass
+   has ended, so its records follow those of the pass.
+6. Summary updates and allocations resume when the first pass has ended, and
+   fills issued from then on carry the new epoch bit. Until then a store that
+   opens a new page waits in the head.
+7. A scope walk emits every valid way whose stamp differs from the new epoch
+   bit, and leaves the ways stamped after the walk began. A range walk and a
+   migration ignore the stamps and emit every valid way in range. Every
+   emitted way is invalidated. Because every scope walk clears every way
    stamped before it, one stamp bit cannot alias.
-7. After the walk's last record the partition sends exactly one marker.
+8. After the walk's last record the partition sends exactly one marker.
+
+The set window is taken from the first and the last page of the command.
+
+=================================  ==========================================
+tags (page bits 28 to 8)           sets searched
+=================================  ==========================================
+scope release                      all
+first tag equal to last tag        set of the first page up to set of the
+                                   last page (none if the first page is
+                                   above the last)
+last tag one above first tag       set of the first page up to 255, and 0 up
+                                   to set of the last page
+last tag two or more above first   all
+first tag above last tag           none
+=================================  ==========================================
 
 Early flushes may be sent at any time, between the records of a walk too, and
 always in the order in which they were made.
@@ -182,22 +244,37 @@ with each accepted release.
 
 The top labels every record when the merge takes it from partition N. The
 label is the epoch of the oldest accepted release whose marker from N has not
-yet arrived, or else the open epoch. Because a partition's records precede its
-marker on one path in order, an early flush of bits older than a release is
-always counted in that release or an earlier one. An early flush labelled with
-the open epoch is counted in the release that takes that epoch. Because a
-release is accepted only while two epochs are free, at most three releases are
-outstanding and the open epoch never belongs to one of them, so early flushes
-between releases cannot hold an outstanding release.
+yet arrived, or else the open epoch. A marker from N closes that oldest
+release for N, and the top drops a marker that arrives while N owes none.
+Because a partition's records precede its marker on one path in order, an
+early flush of bits older than a release is always counted in that release or
+an earlier one. An early flush labelled with the open epoch is counted in the
+release that takes that epoch. Because a release is accepted only while two
+epochs are free, at most three releases are outstanding and the open epoch
+never belongs to one of them, so early flushes between releases cannot hold an
+outstanding release. The release ordering rule is met by any request issued
+after the store and done before the completion, whatever its label.
 
 Merge, queue and issue
 ----------------------
 
 The four-way merge takes the head record of each partition and selects the
-smallest key, ordered by set and then by tag. It combines the heads that have
-an equal page and an equal label into one record with a 4-bit sub-bank mask. A
-head that has lost eight selections in a row is taken first. Markers are taken
-by the sequencer and never enter the queue.
+smallest key, ordered by set and then by tag. Among equal keys the lowest
+partition goes first. The heads whose page, label and map all equal those of
+the selected head are combined with it into one record with a 4-bit sub-bank
+mask. Heads of one page with different maps are not combined, so that a
+request never names a sub-bank that did not store its segment. A head that has
+lost eight selections in a row is taken first. If several have, the smallest
+key among them goes first, then the lowest partition.
+
+During a walk the merge selects no record in a cycle in which a partition that
+still owes its marker shows no head. A walk's walker records arrive in
+ascending set order, so this lets the records of one page from several
+partitions meet as heads. Markers are taken by the sequencer in any cycle,
+return their record credit like any record, and never enter the queue. The
+compares of the next heads are made one cycle ahead for every pair, and the
+advance of each head picks the result, which keeps the 29-bit compares out of
+the one-cycle select loop.
 
 The writeback queue holds 256 records of 128 bits in two ``sram_256x64`` that
 share one address. A queued record uses 99 bits (page 29, map 64, mask 4,
@@ -218,12 +295,26 @@ Epoch counters and completion
 For each epoch the top counts records not yet fully issued, decremented when a
 record's last request leaves, and requests issued but not done. A release
 completes when all four of its markers have arrived, both of its counters are
-zero and every earlier release has completed. A done for an epoch that has
-nothing outstanding is counted in the done-error register and leaves the
-counter at zero.
+zero and every earlier release has completed. Its epoch is freed when the
+completion is taken at ``cmp_``. A done for an epoch that has nothing
+outstanding is counted in the done-error register and leaves the counter at
+zero. The sequencer sends the next walk only after the merge has taken every
+marker of the previous one.
 
-The writeback credit counter is zero after reset and holds up to 255 credits.
-A credit counts only while ``wb_link_up`` is high, and so does a done.
+The counters see every event one cycle late, through a register. This is safe,
+because a record's marker reaches the labels at least one cycle after the
+merge takes the record, and a record's last request and its count change in
+the same cycle.
+
+The record count has 9 bits. At most 262 records can be held in the top at
+once (the merge's output register, 256 in the queue, 4 in the output buffer
+and the one in the issue stage), so it cannot overflow. The request count has
+16 bits. Only the tag pipeline bounds it, which gives the interface's limit of
+65,535 requests of one epoch outstanding without their dones.
+
+The writeback credit counter is zero after reset, counts a ``wb_credit`` pulse
+only while ``wb_link_up`` is high, and stops at 255. A done also counts only
+while ``wb_link_up`` is high.
 
 Register ring
 -------------
@@ -231,23 +322,179 @@ Register ring
 Control and status reach the block over a daisy-chained register ring in the
 ``ring_clk`` domain. It runs from ``ring_in_`` through the top's node (node 4)
 and then ``u_part0`` to ``u_part3`` to ``ring_out_``, with valid and ready on
-every hop. Each node serves the frames addressed to it through a bridge to the
-``clk`` domain, where its registers are. The frame and the register maps are in
-the interface specification.
+every hop. A node holds one frame at a time. It forwards a frame that is not
+its own, and serves its own through a bridge to the ``clk`` domain, where its
+registers are. The frame and the register maps are in the interface
+specification.
+
+The bridge uses a four-phase handshake on two levels, a request from the ring
+side and an acknowledge from the main side, each passed through a two-flop
+synchroniser. The ring side raises the request with the frame's fields held
+stable. The main side strobes the registers once, captures the read data and
+raises the acknowledge. The ring side then drops the request, and the main
+side drops the acknowledge. A new access starts only when both are low. A
+toggle handshake was not used, because it loses its state when only one side
+is reset.
+
+Each domain can be reset alone, and the bridge recovers from either.
+
+* After a main reset the main side stays unready for 64 ``clk`` cycles. The
+  ring side sees the main side unready through its synchroniser, serves a
+  frame with the error flag, and withdraws a request made before the reset.
+  The withdrawal takes at most four ring cycles and three ``clk`` cycles,
+  about 23 ns with the ring clock at 200 MHz, against 64 ``clk`` cycles
+  (64 ns in B0), so no request from before the reset is served late. A ring
+  clock below about 70 MHz would need a longer wait.
+* After a ring reset a node takes no frame for three ring cycles. Its
+  synchronisers restart from 0 and would report a running main domain as down
+  for two cycles.
 
 Protocol models
----------------
+===============
 
-The release ordering rule is model-checked in two small Murphi models that
-``make model`` runs. The message model covers stores, release commands,
-records, markers, requests, credits, dones and completions between two
-partitions, the sequencer, the labelling, the epoch counters and the tag
-pipeline. The pipeline model follows one partition cycle by cycle with all its
-tables. Both check that no covered store is lost, that completions leave in
-command order, that no counter goes below zero, and that every release
-completes while credits and dones keep coming. Their sizes, what they leave
-out and their counterexamples are described with the models. Each
-counterexample is replayed by the bench run ``test=counterexample``.
+The release ordering rule is model-checked in two Murphi models for the Rumur
+checker, which ``make model`` builds and runs outside CI. Each model is kept
+at the smallest size at which the requests that matter can meet, so that every
+state reachable at that size is searched.
+
+Message model
+-------------
+
+The message model follows the messages between the store ports, the
+partitions, the top and the tag pipeline: stores, release commands, walk
+commands, records, markers, record credits, writeback requests, link credits,
+dones and completions. The partitions are abstract. Each holds dirty bits, can
+send any subset of a page's bits as an early flush at any time, and during a
+walk must send every bit that it held when the walk began before its marker.
+The top labels, joins, queues, issues and counts as this specification says.
+One store and the release that must cover it are followed at a time, chosen
+freely by the checker. The model reports an error when a covered store has no
+request that was issued after it and done before the completion, when a
+record is counted in a release after its last marker, when a count goes below
+zero, when a completion leaves out of order, when a message arrives that the
+state does not expect, on deadlock, and when some state has no path to every
+release being complete.
+
+Pipeline model
+--------------
+
+The pipeline model is one partition cycle by cycle, one rule per clock. The
+inputs of a cycle are a store and its page, a walk command (scope, or a range
+or migration of one page) and whether the store is the followed one. It holds
+both store input registers with the registered ``st_ready``, the coalescing
+buffer and its round-robin pointer, the victim buffer, the summary rows with
+tags and stamps, the set-dirty vector, the epoch bit, the summary pipeline with
+its forwarding, and the walker. The followed store carries a flag in whichever
+map holds its bit. The model reports an error when that bit is held nowhere
+and was never sent, when a walk sends its marker without a bit that was
+accepted before the walk began and is in range, on deadlock, and when some
+state has no path to the end of the walk.
+
+Sizes and results
+-----------------
+
+=========================  =========================  ======================
+item                       message model              pipeline model
+=========================  =========================  ======================
+partitions                 2                          1
+pages                      1                          3 (2 in set 0, 1 in
+                                                      set 1)
+segments per page          2 in partition 0, 1 in     1
+                           partition 1
+summary                    abstract                   2 sets of 1 way
+coalescing buffer          abstract                   2 entries
+victim buffer              abstract                   2 entries
+store input registers      abstract                   2
+epochs                     3, accepted while 2 are    1 stamp bit
+                           free
+record slots and credits   1 per partition            not modelled
+writeback queue and link   1 record, 1 request        none
+=========================  =========================  ======================
+
+Three epochs accepted while two are free keep the rule of the design, that
+the open epoch never belongs to an outstanding release, with at most two
+releases in flight. The liveness runs are cut further, because that check
+takes about six times as long as the search: the message model to one segment
+per page, and the pipeline model to one buffer entry and one victim entry.
+These figures come from one run with four threads.
+
+================================  ===========  ========  ======
+run                               states       time (s)  result
+================================  ===========  ========  ======
+``release_messages``              10,884,528   59        pass
+``release_messages_liveness``     689,232      11        pass
+``partition_pipeline``            7,249,565    130       pass
+``partition_pipeline_liveness``   1,188,181    82        pass
+================================  ===========  ========  ======
+
+Each fix that the models check is also taken out once, and the run must then
+fail with the error that the fix prevents. The whole target, these
+counterexample runs included, takes about 12 minutes. Each counterexample is
+replayed at the ports by the bench run ``test=counterexample``.
+
+What the models leave out
+-------------------------
+
+* The message model has no page ranges, so every release covers every store.
+  It has no resets, no ``wb_link_up``, no release tags (order is checked on
+  the epochs), no register ring, and no queue SRAMs or output buffer.
+* In the message model the merge may take heads in any order. The selection
+  order, the wait for heads during a walk and the starvation guard are not
+  checked. The model also joins heads of equal page and label with the OR of
+  their maps, where the design joins only equal maps.
+* The pipeline model has one segment per page and one way per set, so the
+  replacement bit is not exercised. Ranges are one page wide.
+* The new-page bubble, the two stages of the set search and the split into two
+  SRAMs are not modelled, and reads return their row in the next cycle.
+* Record back-pressure is off in the passing pipeline runs, so pass records,
+  walker records and the marker always leave. With it on the search runs past
+  five minutes. One partial search with it on covered 38 million states in ten
+  minutes without an error, and the write-order counterexample needs it.
+* In the pipeline model an emitted waiting store retires without allocating.
+  In the design it is then merged or allocated as usual, which sets its bit
+  once more and can only add a request.
+
+Decisions
+---------
+
+The models had to settle these points. The rules are stated where they apply
+in this specification, and the list collects them.
+
+1. A record is labelled by the top when the merge takes it, and a marker from
+   partition N closes the oldest outstanding release that has no marker from
+   N. Any request issued after a store and done before the completion covers
+   it, whatever its label.
+2. Heads are joined only when page, label and map are equal, so that a
+   request never names a sub-bank that did not store the segment. The message
+   model joined heads of equal page and label with the OR of their maps.
+3. The queued-record count of an epoch drops with the record's last request.
+   An epoch is freed when ``cmp_ready`` takes the completion. A marker returns
+   its record credit like any record. A walk command is sent only after the
+   merge has taken every marker of the previous walk.
+4. An update marks its set when it issues. Updates stop issuing from the
+   command's first cycle, when the search first reads the set-dirty vector,
+   and resume when the first pass ends. A fill is stamped with the epoch bit
+   of its issue cycle.
+5. The first pass emits the input registers first, then the buffer entries,
+   then the victim entries. No store allocates during the pass. A store that
+   waits in an input register when the walk begins is neither merged nor
+   allocated until the pass emits it. A head that hits merges in the
+   command's first cycle, and its entry is emitted by the pass.
+6. A store that merges into an entry in the cycle of its emission keeps its
+   bit, and a migration then keeps the entry with only that bit.
+7. A walker visit that empties a set forwards an empty row to an update that
+   has read the set, and that update's mark wins over the walker's clear.
+8. A walker's write-back of a set must not land after the row of a later
+   update that merged into the set, or the older row overwrites the newer one.
+   The model drops the waiting write-back. The design never lets a write wait
+   and forwards the row instead (see Summary pipeline).
+9. Without the hold of point 5, a store that waited in an input register when
+   the walk began can merge into an entry in the cycle in which the pass emits
+   that entry, and the walk misses it.
+10. On the SRAM port a due write goes first, and the walker's and the update's
+    reads alternate when both wait. A buffer victim with an empty map is
+    dropped, and a victim-buffer entry that the pass emits leaves the victim
+    buffer.
 
 Pipeline and timing
 ===================
@@ -261,10 +508,12 @@ it.
 * The coalescing-buffer hit or allocate compares the registered store's page
   with every entry and updates the map in one cycle. It is estimated at about
   650 ps at the slow corner in RVT.
-* The summary read-merge-write registers the SRAM output, merges it and writes
-  it in the next cycle. One set costs three cycles (read, registered data,
-  write), and two sets interleave, so the summary takes one update per two
-  cycles. A second update of the same set takes the forwarded row.
+* The summary read-merge-write has four stages (read, register, merge,
+  write), one more than first planned, so that the merge has a whole cycle
+  after the registered SRAM row and the port choice never waits on merge
+  logic. An update uses two port cycles, two sets interleave, and the summary
+  takes one update per two cycles. An operation of the same set one or two
+  behind takes the forwarded row.
 * The next-marked-set search over 256 bits has two stages and finds one set
   per cycle.
 * The four-way merge compares 29-bit keys among four heads and selects the
@@ -280,24 +529,30 @@ path through an SRAM is an estimate.
 Walker pipeline
 ---------------
 
-Cycle 0 is the cycle in which the partition's command register holds the
-command.
+Cycle 0 is the command's first cycle, in which the partition's command
+register holds the command.
 
 =====  ======================================================================
 cycle  walker
 =====  ======================================================================
-0      first search stage on the masked set-dirty vector, first pass starts
-1      second search stage gives the next marked set
-2      read of both SRAMs for that set (or the forwarded row)
-3      SRAM data registered
-4      ways compared with the window, the range and the stamp, record made
-5      record on ``rec_valid``
+0      search stage 1: for each group of 16 sets, whether any marked set of
+       the window is in it, registered. The first pass flags its sources.
+1      search stage 2: the next group is chosen and its 16 masked bits are
+       loaded. The first pass emits its first record.
+2      the lowest loaded bit is picked and both SRAMs are read for that set
+3      SRAM row registered (or the forwarded row)
+4      ways compared with the window, the range and the stamp, records made
+5      walker record on ``rec_valid``
 =====  ======================================================================
 
-The walker reads one set per cycle. Both records of a set that yields two
-enter the record FIFO together. A set that the walk empties is only cleared in
-the set-dirty vector, and a row is written back only when the set keeps a way.
-Cycle 2 waits until the first pass has ended, whose records come first.
+From cycle 2 on each grant of the port picks the next loaded bit, one set read
+per cycle, and the next group loads in the cycle of the last pick. Both
+records of a set that yields two enter the record FIFO together, and a walker
+read is granted only while two record slots are free. A set that the walk
+empties is only cleared in the set-dirty vector, and a row is written back
+only when the set keeps a way. Walker reads wait until the first pass has
+ended, whose records come first. A first-pass record is on ``rec_valid`` two
+cycles after the command's first cycle.
 
 First-request bound
 -------------------
@@ -334,36 +589,43 @@ single-page migration with 255 other sets marked by pages in other sets, is
 Scope release bound
 -------------------
 
-A scope release issues one request per cycle while the link has credit, and
-its last request leaves at most D + 40 cycles after the cycle in which it was
-accepted. D is its number of dirty segments, counted as pairs of a segment
-number and a sub-bank. A pair is dirty when a store to it was accepted before
-the release and no request for it has been issued since that store. The bound
-holds when no other release is outstanding, the queue is empty, credit never
-runs out, and no store is accepted until the last request. A segment dirty in
-several sub-banks counts once for each, so the number of requests can be below
-D when the merge combines them.
+A scope release issues one request per cycle while the link has credit. Its
+last request leaves within D + 40 cycles of its acceptance. What D counts, and
+the conditions under which the bound holds, are given once, in the interface
+specification (Release commands and completions). Because D counts each
+sub-bank's copy of a segment, a page dirty in several sub-banks whose heads
+are not combined (their maps differ) stays within the bound.
 
 A page held in the coalescing buffer and in the summary of one partition at
 the time of the walk is emitted twice, by the first pass and by the walker.
-Its segments held in both are then requested twice, and the release can exceed
-the bound by their number. This is a known weakness of this revision (see the
-design review).
+Nothing joins two records of one partition, so the segments held in both are
+requested twice and the release can exceed the bound by their number. This is
+a known miss of this revision. The bench reports it as the figure
+``duplicate_release_overhead_cycles``, about 75 cycles against the limit of 40
+in its case (see the design review).
 
 Store rates
 -----------
 
 Stores to buffered pages are accepted at one per cycle on each port, also
-during a release. The start of each walk can cost a port up to two cycles,
-because the stores waiting in the input registers must be emitted before they
-merge. Stores that each open a new page are accepted at one per two cycles on
-each port, on spread pages and on pages that all fall into one set.
-Both rates hold while the summary update and the record path keep up, which
-they do while the writeback link has credit. When the link stalls, new-page
-stores stop once the victim buffer and the record path are full, and the
-stores behind them wait. During the first pass of a walk no allocation is
-made, so new-page stores also wait for its length (about one cycle for each
-record that it emits, at most ``CB_DEPTH`` + 4 records).
+during a release. A head that hits merges even in the command's first cycle.
+A hit loses cycles at the start of a walk only when it waits in the skid
+behind a new-page store, which is held until the first pass emits it.
+
+Stores that each open a new page are accepted at one per two cycles on each
+port, on spread pages and on pages that all fall into one set. Once the buffer
+is full each new page displaces an entry, which costs the summary one update,
+and updates issue at most every other cycle. The rate is therefore exactly the
+requirement's, with no margin, and any port cycle that the updates lose shows
+at the store port. It holds outside walks while the writeback link has credit.
+
+* During the first pass of a walk no allocation is made, so new-page stores
+  wait for its length (about one cycle for each record that it emits, at most
+  ``CB_DEPTH`` + 4 records).
+* During the rest of the walk the walker's reads alternate with the updates,
+  and new pages can fall to about one per four cycles while the walker reads.
+* When the link stalls, new-page stores stop once the victim buffer and the
+  record path are full, and the stores behind them wait.
 
 Clocking
 ========
@@ -387,8 +649,9 @@ the SRAMs, which have a typical view only. Timing is signed off at SS,
 0.63 V, 100 C for setup and at FF for hold.
 
 The only crossings between the clocks are in the ring bridges, which pass a
-request and an acknowledge toggle through two-flop synchronisers and hold the
-data stable while a request is open. Each crossing path is bounded to one
+request level and an acknowledge level through two-flop synchronisers and hold
+the data stable while a request is open. A third synchroniser carries the main
+side's ready level to the ring side. Each crossing path is bounded to one
 ``clk`` period with its hold check removed. The reset inputs reach only the
 reset synchronisers, and they are bounded in the same way.
 
@@ -421,8 +684,12 @@ Each domain can be reset alone.
   forgotten, so you must treat their data as dirty by other means, normally by
   resetting the slice with the engine. The ring keeps running, and a frame
   addressed to a node in main reset comes back served with the error flag.
+  A node serves frames with the error flag until its main domain has been out
+  of reset for 64 ``clk`` cycles.
 * A ring reset alone loses only the frames on the ring and an access that a
-  bridge has open. The main domain, its registers and all traffic go on.
+  bridge has open. The main domain, its registers and all traffic go on. A
+  node takes no frame for three ring cycles after its ring domain leaves
+  reset.
 
 What each port does during and after each reset is in the integration notes.
 
