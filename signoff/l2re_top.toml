@@ -30,6 +30,19 @@ sdc = ["flow/sdc/l2re_top.sdc"]
 name = "shift"
 sdc = ["flow/sdc/l2re_top.sdc"]
 
+# Scan chain ends: shift mode carries the pattern; in func mode the chains hold no data
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 10]
+output_pct = [0, 10]
+
 # Clock-domain crossings of the ring bridge
 [[crossing]]
 scheme = "reset"
