@@ -47,3 +47,16 @@ endef
 EQUIV_BUDGET_S := 1200
 comma := ,
 space := $(subst ,, )
+
+# Netlist simulation
+# Four-state simulation of a netlist, with timing checks and cell delays off.
+netlist_sim = $(SIM) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) -f $(1) --top $(2) $(3)
+
+# Open tools
+SIGNOFF := signoff
+KLAYOUT := klayout
+YOSYS := yosys
+stream_run = $(KLAYOUT) -zz -r flow/scripts/stream.py
+# Cell models from Liberty, for netlist simulation
+cell_models = $(YOSYS) -q -p "$(foreach lib,$(1),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $(2)"
+picture_run = $(KLAYOUT) -zz -r flow/scripts/picture.py
