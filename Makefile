@@ -3,7 +3,7 @@
 include flow/kit.mk
 include tools/tools.mk
 
-BUILD := build
+BUILD ?= build
 THREADS := 4
 PART_RTL_DIR ?= rtl/part
 TOP_RTL_DIR ?= rtl/top
@@ -17,16 +17,23 @@ BLACKBOX_l2re_top := l2re_part
 
 # Partition views for the top
 PART_DIR := $(BUILD)/l2re_part
-PART_LEF := $(PART_DIR)/l2re_part.lef
-PART_SLOW_LIB := $(PART_DIR)/l2re_part_slow.lib
-PART_FAST_LIB := $(PART_DIR)/l2re_part_fast.lib
+PART_VIEWS := $(PART_DIR)/views
+PART_LEF := $(PART_VIEWS)/l2re_part.lef
+PART_SLOW_LIB := $(PART_VIEWS)/l2re_part_slow.lib
+PART_FAST_LIB := $(PART_VIEWS)/l2re_part_fast.lib
+PART_TYPICAL_LIB := $(PART_VIEWS)/l2re_part_typical.lib
+PART_GDS := $(PART_DIR)/final/l2re_part.gds
 LEFS_l2re_part := $(CELL_LEFS) $(MACRO_LEFS)
 LEFS_l2re_top := $(CELL_LEFS) $(MACRO_LEFS) $(PART_LEF)
 LIBS_l2re_part := $(SLOW_LIBS)
 LIBS_l2re_top := $(SLOW_LIBS) $(PART_SLOW_LIB)
+FAST_LIBS_l2re_part := $(FAST_LIBS)
+FAST_LIBS_l2re_top := $(FAST_LIBS) $(PART_FAST_LIB)
+GDS_l2re_part := $(CELL_GDS)
+GDS_l2re_top := $(CELL_GDS) $(PART_GDS)
 
 .PHONY: all FORCE
-all: place-l2re_top
+all: gds-l2re_top views-l2re_part power-l2re_top
 
 # Content stamps
 # A stamp changes only when the content of its file changes, so stages are redone on new content, not on
@@ -42,7 +49,10 @@ FORCE:
 # Stage environment
 stage_env = FLOW_LEVEL=$(1) FLOW_RESULTS=$(BUILD)/$(1) FLOW_REPORTS=$(BUILD)/$(1)/reports \
   FLOW_SDC=flow/sdc/$(1).sdc FLOW_THREADS=$(THREADS) \
-  TECH_LEF=$(TECH_LEF) LEF_FILES="$(LEFS_$(1))" LIB_FILES="$(LIBS_$(1))" KIT_RC=$(KIT_RC) KIT_TRACKS=$(KIT_TRACKS)
+  TECH_LEF=$(TECH_LEF) LEF_FILES="$(LEFS_$(1))" LIB_FILES="$(LIBS_$(1))" KIT_RC=$(KIT_RC) KIT_TRACKS=$(KIT_TRACKS) \
+  KIT_RCX=$(KIT_RCX)
+# Stages behind the clock tree time against it, and repair hold with the fast corner loaded too
+tree_env = FLOW_TREE_BUILT=1 FAST_LIB_FILES="$(FAST_LIBS_$(1))"
 STAGE_COMMON := flow/scripts/setup.tcl flow/kit.mk tools/tools.mk
 
 # Run one layout stage: level, stage, script, input
@@ -51,7 +61,7 @@ define run_stage
 	@echo "== $(1) $(2)"
 	@$(call stage_env,$(1)) $(4) $(pnr_run) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || \
 	  { tail -20 $(BUILD)/$(1)/logs/$(2).log; echo "$(1) $(2) failed, see $(BUILD)/$(1)/logs/$(2).log"; exit 1; }
-	@grep -h "^placed:\|^legalised:\|^scan flops\|^chain\|^macro\|^die" $(BUILD)/$(1)/logs/$(2).log || true
+	@grep -h "^placed:\|^legalised:\|^scan flops\|^chain\|^macro\|^die\|^tree:\|^cts:\|^clock \|^sram \|^gate \|^grt\|^route:\|^antenna:\|^wiring:\|^final:\|^view:\|^Total overflow\|^power:\|^balance:" $(BUILD)/$(1)/logs/$(2).log || true
 endef
 
 # Rules of one level
@@ -93,26 +103,80 @@ $$($(1)_DIR)/5_scan_stitch.odb: $(call stamp,$$($(1)_DIR)/4_global_place.odb flo
 $$($(1)_DIR)/6_detail_place.odb: $(call stamp,$$($(1)_DIR)/5_scan_stitch.odb flow/scripts/detail_place.tcl flow/$(1).tcl flow/sdc/$(1).sdc $(STAGE_COMMON))
 	$(call run_stage,$(1),6_detail_place,flow/scripts/detail_place.tcl,FLOW_INPUT=$$($(1)_DIR)/5_scan_stitch.odb)
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) global-$(1)
+# Clock tree
+$$($(1)_DIR)/7_clock_tree.odb: $(call stamp,$$($(1)_DIR)/6_detail_place.odb flow/scripts/clock_tree.tcl flow/$(1).tcl flow/sdc/$(1).sdc $(STAGE_COMMON))
+	$(call run_stage,$(1),7_clock_tree,flow/scripts/clock_tree.tcl,FLOW_INPUT=$$($(1)_DIR)/6_detail_place.odb FAST_LIB_FILES="$(FAST_LIBS_$(1))")
+
+# Global route
+$$($(1)_DIR)/8_global_route.odb: $(call stamp,$$($(1)_DIR)/7_clock_tree.odb flow/scripts/global_route.tcl flow/$(1).tcl flow/sdc/$(1).sdc $(STAGE_COMMON))
+	$(call run_stage,$(1),8_global_route,flow/scripts/global_route.tcl,FLOW_INPUT=$$($(1)_DIR)/7_clock_tree.odb $(call tree_env,$(1)))
+
+# Detailed route
+$$($(1)_DIR)/9_detail_route.odb: $(call stamp,$$($(1)_DIR)/8_global_route.odb flow/scripts/detail_route.tcl flow/$(1).tcl $(STAGE_COMMON))
+	$(call run_stage,$(1),9_detail_route,flow/scripts/detail_route.tcl,FLOW_INPUT=$$($(1)_DIR)/8_global_route.odb $(call tree_env,$(1)))
+
+# Fill, final database and extraction
+$$($(1)_DIR)/final/$(1).def $$($(1)_DIR)/final/$(1).odb $$($(1)_DIR)/final/$(1).spef $$($(1)_DIR)/final/$(1).v &: $(call stamp,$$($(1)_DIR)/9_detail_route.odb flow/scripts/final.tcl flow/$(1).tcl flow/sdc/$(1).sdc $(STAGE_COMMON))
+	$(call run_stage,$(1),10_final,flow/scripts/final.tcl,FLOW_INPUT=$$($(1)_DIR)/9_detail_route.odb $(call tree_env,$(1)))
+
+# Layout stream
+$$($(1)_DIR)/final/$(1).gds: $(call stamp,$$($(1)_DIR)/final/$(1).def flow/scripts/stream.py $(GDS_$(1)))
+	@echo "== $(1) stream"
+	@$(stream_run) -rd design=$(1) -rd def_file=$$($(1)_DIR)/final/$(1).def \
+	  -rd lefs="$(TECH_LEF) $(LEFS_$(1))" -rd gds="$(GDS_$(1))" -rd tech=$(KIT_LYT) -rd out=$$@ \
+	  > $$($(1)_DIR)/logs/11_stream.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/11_stream.log; exit 1; }
+	@grep -h "^stream" $$($(1)_DIR)/logs/11_stream.log || true
+
+# Layout picture
+$$($(1)_DIR)/final/$(1).png: $$($(1)_DIR)/final/$(1).gds flow/scripts/picture.py
+	@$(picture_run) -rd gds=$$< -rd layers=$(KIT_LYP) -rd out=$$@ -rd metals="$(PICTURE_METALS)" \
+	  -rd width=$(word 1,$(PICTURE_SIZE_$(1))) -rd height=$(word 2,$(PICTURE_SIZE_$(1))) > $$($(1)_DIR)/logs/14_picture.log 2>&1 || \
+	  { tail -5 $$($(1)_DIR)/logs/14_picture.log; exit 1; }
+	@grep -h "^picture" $$($(1)_DIR)/logs/14_picture.log
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) global-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1) picture-$(1)
 synth-$(1): $$($(1)_DIR)/synth.v
 floorplan-$(1): $$($(1)_DIR)/2_pdn.odb
 global-$(1): $$($(1)_DIR)/5_scan_stitch.odb
 place-$(1): $$($(1)_DIR)/6_detail_place.odb
+cts-$(1): $$($(1)_DIR)/7_clock_tree.odb
+grt-$(1): $$($(1)_DIR)/8_global_route.odb
+route-$(1): $$($(1)_DIR)/9_detail_route.odb
+final-$(1): $$($(1)_DIR)/final/$(1).def
+gds-$(1): $$($(1)_DIR)/final/$(1).gds
+picture-$(1): $$($(1)_DIR)/final/$(1).png
 endef
 
-EXTRA_DEPS_l2re_top := $(PART_LEF) $(PART_SLOW_LIB)
+PICTURE_METALS := 20 30 40 50
+PICTURE_SIZE_l2re_part := 300 600
+PICTURE_SIZE_l2re_top := 600 400
+EXTRA_DEPS_l2re_top := $(PART_LEF) $(PART_SLOW_LIB) $(PART_FAST_LIB)
 $(eval $(call level_rules,l2re_part))
 $(eval $(call level_rules,l2re_top))
 
+# Supply feed points and drop of the top
+TOP_SOURCES := $(BUILD)/l2re_top/final/power_sources.txt
+$(TOP_SOURCES): $(call stamp,$(BUILD)/l2re_top/final/l2re_top.odb flow/scripts/power.tcl flow/l2re_top.tcl $(STAGE_COMMON))
+	$(call run_stage,l2re_top,13_power,flow/scripts/power.tcl,FLOW_INPUT=$(BUILD)/l2re_top/final/l2re_top.odb $(call tree_env,l2re_top))
+	@grep -h "Percentage drop" $(BUILD)/l2re_top/logs/13_power.log
+.PHONY: power-l2re_top
+power-l2re_top: $(TOP_SOURCES)
+
 # Partition views
-# Each corner's timing view is written in a session of its own, from the constraints without input drivers.
-$(PART_LEF) $(PART_SLOW_LIB): $(call stamp,$(PART_DIR)/6_detail_place.odb flow/scripts/views.tcl flow/sdc/l2re_part.view.sdc flow/sdc/l2re_part.sdc $(STAGE_COMMON))
-	$(call run_stage,l2re_part,7_views_slow,flow/scripts/views.tcl,FLOW_INPUT=$(PART_DIR)/6_detail_place.odb FLOW_SDC=flow/sdc/l2re_part.view.sdc FLOW_CORNER=slow)
-$(PART_FAST_LIB): $(call stamp,$(PART_DIR)/6_detail_place.odb flow/scripts/views.tcl flow/sdc/l2re_part.view.sdc flow/sdc/l2re_part.sdc $(STAGE_COMMON))
-	$(call run_stage,l2re_part,7_views_fast,flow/scripts/views.tcl,FLOW_INPUT=$(PART_DIR)/6_detail_place.odb FLOW_SDC=flow/sdc/l2re_part.view.sdc FLOW_CORNER=fast LIB_FILES="$(FAST_LIBS)")
+# Each corner's timing view is written in a session of its own, from the routed partition's extracted wires and
+# from the constraints without input drivers.
+VIEW_DEPS := $(call stamp,$(PART_DIR)/final/l2re_part.odb $(PART_DIR)/final/l2re_part.spef flow/scripts/views.tcl flow/sdc/l2re_part.view.sdc flow/sdc/l2re_part.sdc $(STAGE_COMMON))
+view_env = FLOW_INPUT=$(PART_DIR)/final/l2re_part.odb FLOW_SPEF=$(PART_DIR)/final/l2re_part.spef FLOW_VIEWS=$(PART_VIEWS) \
+  FLOW_SDC=flow/sdc/l2re_part.view.sdc FLOW_TREE_BUILT=1 FLOW_CORNER=$(1) LIB_FILES="$(2)"
+$(PART_LEF) $(PART_SLOW_LIB) &: $(VIEW_DEPS)
+	$(call run_stage,l2re_part,12_views_slow,flow/scripts/views.tcl,$(call view_env,slow,$(SLOW_LIBS)))
+$(PART_FAST_LIB): $(VIEW_DEPS)
+	$(call run_stage,l2re_part,12_views_fast,flow/scripts/views.tcl,$(call view_env,fast,$(FAST_LIBS)))
+$(PART_TYPICAL_LIB): $(VIEW_DEPS)
+	$(call run_stage,l2re_part,12_views_typical,flow/scripts/views.tcl,$(call view_env,typical,$(TYP_LIBS)))
 
 .PHONY: views-l2re_part
-views-l2re_part: $(PART_LEF) $(PART_SLOW_LIB) $(PART_FAST_LIB)
+views-l2re_part: $(PART_LEF) $(PART_SLOW_LIB) $(PART_FAST_LIB) $(PART_TYPICAL_LIB)
 
 # Protocol models
 .PHONY: model
@@ -135,7 +199,7 @@ define run_check
 	@echo "== $(1) $(3)"
 	@mkdir -p $(BUILD)/$(1)/logs
 	@$(call check_env,$(1),$(2)) $(pnr_run) scripts/$(3).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1; status=$$?; \
-	  grep "^check:\|^  \|^FAIL\|gate:\|check:" $(BUILD)/$(1)/logs/$(3).log | grep -v "^  *\[" ; exit $$status
+	  grep "^check:\|^  \|^FAIL\|gate:\|check:\|^figures:" $(BUILD)/$(1)/logs/$(3).log | grep -v "^  *\[" ; exit $$status
 endef
 
 .PHONY: check-placed-l2re_part check-placed-l2re_top check-floorplan-l2re_part check-floorplan-l2re_top
@@ -155,3 +219,94 @@ check-floorplan-l2re_top: $(BUILD)/l2re_top/6_detail_place.odb
 ci-flow: $(PART_DIR)/5_scan_stitch.odb
 	$(call run_check,l2re_part,$<,check_placed)
 	$(call run_check,l2re_part,$<,check_floorplan)
+
+# Own checks of the routed design
+
+# Cell models for netlist simulation
+SIM_DIR := $(BUILD)/sim
+SIM_CELLS := $(SIM_DIR)/cells.v
+$(SIM_CELLS): $(call stamp,flow/kit.mk tools/tools.mk)
+	@mkdir -p $(@D)
+	@$(call cell_models,$(TYP_CELL_LIBS),$@)
+SIM_MODELS := $(SIM_CELLS) scripts/clock_gate_cells.sv rtl/models/fakeram_256x64.sv rtl/models/fakeram_256x128.sv
+PART_NETLIST := $(PART_DIR)/final/l2re_part.v
+TOP_NETLIST := $(BUILD)/l2re_top/final/l2re_top.v
+# Every scan flop lies on one chain, so the chains' lengths add up to the scan flops in the netlist.
+scan_flops = $(shell grep -cE '^ *SDFH' $(1) 2>/dev/null)
+
+# Scan shift through every chain of the partition
+.PHONY: scan-shift-l2re_part scan-shift-l2re_top
+scan-shift-l2re_part: $(SIM_MODELS) $(PART_NETLIST)
+	@echo "== l2re_part scan shift"
+	@mkdir -p $(SIM_DIR)/scan_l2re_part
+	@printf '%s\n' $^ scripts/scan_shift_tb.sv > $(SIM_DIR)/scan_l2re_part/files.f
+	@$(call netlist_sim,$(SIM_DIR)/scan_l2re_part/files.f,scan_shift_tb,-DDUT=l2re_part +flops=$(call scan_flops,$(PART_NETLIST))) \
+	  > $(SIM_DIR)/scan_l2re_part/sim.log 2>&1; status=$$?; grep "^scan:" $(SIM_DIR)/scan_l2re_part/sim.log; \
+	  if [ $$status -ne 0 ]; then tail -5 $(SIM_DIR)/scan_l2re_part/sim.log; echo "scan shift of l2re_part failed"; exit 1; fi
+
+# Scan shift through the top and the four partitions
+scan-shift-l2re_top: $(SIM_MODELS) $(PART_NETLIST) $(TOP_NETLIST)
+	@echo "== l2re_top scan shift"
+	@mkdir -p $(SIM_DIR)/scan_l2re_top
+	@printf '%s\n' $^ scripts/scan_shift_tb.sv > $(SIM_DIR)/scan_l2re_top/files.f
+	@$(call netlist_sim,$(SIM_DIR)/scan_l2re_top/files.f,scan_shift_tb,-DDUT=l2re_top \
+	  +flops=$$(( $(call scan_flops,$(TOP_NETLIST)) + 4 * $(call scan_flops,$(PART_NETLIST)) ))) \
+	  > $(SIM_DIR)/scan_l2re_top/sim.log 2>&1; status=$$?; grep "^scan:" $(SIM_DIR)/scan_l2re_top/sim.log; \
+	  if [ $$status -ne 0 ]; then tail -5 $(SIM_DIR)/scan_l2re_top/sim.log; echo "scan shift of l2re_top failed"; exit 1; fi
+
+# Reset of the top netlist in four states
+.PHONY: reset-sim
+reset-sim: $(SIM_MODELS) $(PART_NETLIST) $(TOP_NETLIST)
+	@echo "== l2re_top reset in four states"
+	@mkdir -p $(SIM_DIR)/reset
+	@printf '%s\n' $^ scripts/reset_tb.sv > $(SIM_DIR)/reset/files.f
+	@$(call netlist_sim,$(SIM_DIR)/reset/files.f,reset_tb,) > $(SIM_DIR)/reset/sim.log 2>&1; status=$$?; \
+	  grep "^reset:" $(SIM_DIR)/reset/sim.log; \
+	  if [ $$status -ne 0 ]; then tail -5 $(SIM_DIR)/reset/sim.log; echo "reset simulation failed"; exit 1; fi
+
+# Flat timing of the top with its four partitions, in each mode at the slow and fast corners
+FLAT_DIR := $(BUILD)/flat
+FLAT_RUNS := func_slow func_fast shift_slow shift_fast
+FLAT_INPUTS := $(PART_NETLIST) $(PART_DIR)/final/l2re_part.spef $(TOP_NETLIST) $(BUILD)/l2re_top/final/l2re_top.spef
+flat_env = FLAT_TOP=l2re_top FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_TOP_SPEF=$(BUILD)/l2re_top/final/l2re_top.spef \
+  FLAT_PART=l2re_part FLAT_PART_NETLIST=$(PART_NETLIST) FLAT_PART_SPEF=$(PART_DIR)/final/l2re_part.spef \
+  FLAT_SDC=flow/sdc/l2re_top.sdc FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORTS=$(FLAT_DIR)/$(1)_$(2) \
+  TECH_LEF=$(TECH_LEF) LEF_FILES="$(CELL_LEFS) $(MACRO_LEFS)" LIB_FILES="$(if $(filter slow,$(2)),$(SLOW_LIBS),$(FAST_LIBS))"
+.PHONY: flat-timing $(addprefix flat-,$(FLAT_RUNS))
+flat-timing: $(addprefix flat-,$(FLAT_RUNS))
+$(addprefix flat-,$(FLAT_RUNS)): flat-%: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_DIR)
+	@$(call flat_env,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) $(pnr_run) scripts/flat_timing.tcl \
+	  > $(FLAT_DIR)/$*.log 2>&1; status=$$?; grep "^flat:" $(FLAT_DIR)/$*.log; \
+	  if [ $$status -ne 0 ]; then grep -v "^flat:" $(FLAT_DIR)/$*.log | tail -3; exit 1; fi
+
+# Utilisation, channels and SLVT share
+.PHONY: figures-l2re_part figures-l2re_top
+figures-l2re_part: $(PART_DIR)/final/l2re_part.odb
+	$(call run_check,l2re_part,$<,layout_figures)
+figures-l2re_top: $(BUILD)/l2re_top/final/l2re_top.odb
+	$(call run_check,l2re_top,$<,layout_figures)
+
+.PHONY: own-checks
+own-checks: scan-shift-l2re_part scan-shift-l2re_top reset-sim flat-timing figures-l2re_part figures-l2re_top
+
+# Sign-off
+SIGNOFF_JOBS ?= $(THREADS)
+# Every level is built to its stream first, then the partition is judged before the top, whose configuration
+# reads the partition's report. The own checks run even where the command fails, and any failure fails the target.
+.PHONY: signoff signoff-early
+signoff: $(PART_GDS) $(BUILD)/l2re_top/final/l2re_top.gds views-l2re_part $(TOP_SOURCES)
+	@status=0; \
+	  $(SIGNOFF) run signoff/l2re_part.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  $(SIGNOFF) run signoff/l2re_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  $(MAKE) --no-print-directory -k own-checks || status=1; \
+	  exit $$status
+
+# Early sign-off of each level on its placed design
+signoff-early: $(PART_DIR)/6_detail_place.odb $(BUILD)/l2re_top/6_detail_place.odb
+	@status=0; \
+	  $(SIGNOFF) run signoff/l2re_part.toml -j $(SIGNOFF_JOBS) --early $(PART_DIR)/6_detail_place.def \
+	    --out $(BUILD)/signoff-early/l2re_part || status=1; \
+	  $(SIGNOFF) run signoff/l2re_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/l2re_top/6_detail_place.def \
+	    --out $(BUILD)/signoff-early/l2re_top || status=1; \
+	  exit $$status

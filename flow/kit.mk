@@ -27,3 +27,17 @@ TECH_LEF := $(KIT_LEF)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef
 KIT_RC := $(KIT_DIR)/setRC.tcl
 KIT_TRACKS := $(KIT_DIR)/openRoad/make_tracks.tcl
+
+# Typical corner Liberty, for the partition's typical view
+TYP_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS_RVT) $(SLOW_LIBS_LVT)) $(MACRO_LIBS)
+
+# Extraction rules
+KIT_RCX := $(KIT_DIR)/rcx_patterns.rules
+
+# Layout streams
+KIT_LYT := $(KIT_DIR)/KLayout/asap7.lyt
+KIT_LYP := $(KIT_DIR)/KLayout/asap7.lyp
+CELL_GDS := $(KIT_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+
+# Typical Liberty of every flavour, for netlist simulation models
+TYP_CELL_LIBS := $(subst _SS_,_TT_,$(SLOW_LIBS_RVT) $(SLOW_LIBS_LVT) $(subst _RVT_,_SLVT_,$(SLOW_LIBS_RVT)))

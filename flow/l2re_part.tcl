@@ -48,3 +48,23 @@ set scan_tail {port scan_out}
 set place_density 0.62
 set dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set setup_margin 0
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_leaf_buffer BUFx4_ASAP7_75t_R
+set clock_wire_layer M5
+set clock_ndr half
+# Bound skew to the 30 ps within which port registers must sit of the mean arrival.
+set clock_max_skew 30
+# Aim the slow corner's clock-pin slew at 75 ps, so that the typical corner stays under 60 ps.
+set clock_max_slew 75
+# Size up leaf drivers, up to the root's cell, where repair and routing leave an edge over 70 ps at the slow
+# corner.
+set clock_leaf_sizes {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_leaf_slew 70
+set hold_margin 10
+
+# Routing
+set route_adjustment 0.25
+set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

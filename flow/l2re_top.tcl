@@ -39,6 +39,9 @@ set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set strap_m7 {-width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0}
 set m6_m7_cut_pitch 0.078
+# Keep the top's own M5 and M6 straps 0.3 um off the partitions, whose abstract blocks those layers whole;
+# a strap stub right under a partition's edge broke M6 spacing.
+set partition_halo {0.3 0.3 0.3 0.3}
 
 # Routing layers
 set signal_layers M2-M7
@@ -56,3 +59,39 @@ set scan_tail {pin u_part0 scan_in}
 set place_density 0.55
 set dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set setup_margin 0
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_leaf_buffer BUFx4_ASAP7_75t_R
+set clock_wire_layer M5
+set clock_ndr half
+# Bound skew to the 30 ps within which port registers must sit of the mean arrival.
+set clock_max_skew 30
+# Aim the slow corner's clock-pin slew at 75 ps, so that the typical corner stays under 60 ps.
+set clock_max_slew 75
+# Size up leaf drivers, up to the root's cell, where repair and routing leave an edge over 70 ps at the slow
+# corner.
+set clock_leaf_sizes {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_leaf_slew 70
+set hold_margin 10
+
+# Routing
+set route_adjustment 0.25
+set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# Supply feed
+# The chip's grid crosses the top with M8 straps every 21.6 um, twice the top's M7 pitch, and feeds the top
+# where they meet its M7 straps. Drop is estimated at the slow corner's 0.63 V.
+set chip_strap_pitch 21.6
+set chip_strap_offset 10.8
+set source_size 0.544
+set supply_voltage 0.63
+
+# Balance against the partitions
+# A leaf buffer at a partition's clock pin delays its registers by 35 to 45 ps, and the extracted top comes
+# about 15 ps earlier against the partitions than the placement estimates at the tree show. A partition is
+# therefore delayed only where its registers come over 40 ps before the top's at the tree, so that the
+# extracted balance ends within about 20 ps either way.
+set balance_tolerance 40.0
+set balance_rounds 3

@@ -37,7 +37,7 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 # Join partition supply pins
 if {[info exists partition_master]} {
-  define_pdn_grid -name partition -voltage_domains CORE -macro -cells [list $partition_master] -halo {0 0 0 0}
+  define_pdn_grid -name partition -voltage_domains CORE -macro -cells [list $partition_master] -halo $partition_halo
   add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 }
 

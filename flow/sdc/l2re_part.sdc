@@ -49,7 +49,9 @@ set ring_clock [at_mean_arrival ring_clk]
 # Store port
 set store_in [get_ports {st_valid st_addr[*]}]
 set_input_delay {*}$main_clock -max [expr {0.45 * $clk_period}] $store_in
-set_input_delay {*}$main_clock -min 0 $store_in
+# Ask 20 ps of hold beyond the top's own on the store inputs, because the top passes them to the partition
+# pins with no register and no room for delay cells between its south edge and the partition.
+set_input_delay {*}$main_clock -min -20 $store_in
 set_output_delay {*}$main_clock -max [expr {0.45 * $clk_period}] [get_ports st_ready]
 set_output_delay {*}$main_clock -min 0 [get_ports st_ready]
 
@@ -85,10 +87,12 @@ set_output_delay {*}$ring_clock -max [expr {$scan_share * $ring_period}] [get_po
 set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[8]}]
 
 # Resets
-set_input_delay {*}$main_clock -max [expr {0.50 * $clk_period}] [get_ports rst_n]
-set_input_delay {*}$main_clock -min 0 [get_ports rst_n]
-set_input_delay {*}$ring_clock -max [expr {0.50 * $ring_period}] [get_ports ring_rst_n]
-set_input_delay {*}$ring_clock -min 0 [get_ports ring_rst_n]
+# Count the reset inputs from the clock source rather than from the tree, because their bound below ignores
+# clock latency and would otherwise lose the whole insertion delay to the launch side.
+set_input_delay -clock clk -max [expr {0.50 * $clk_period}] [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock ring_clk -max [expr {0.50 * $ring_period}] [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 0 [get_ports ring_rst_n]
 # Bound the reset inputs to one period and skip their hold check, because they are asserted asynchronously
 # and only reach the clear pins of the reset synchronisers.
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
@@ -103,3 +107,6 @@ set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# Bound the node number into the ring domain by the ring period, because the top ties it to a constant and
+# its main-clock input delay would otherwise use up the crossing's bound.
+set_max_delay -ignore_clock_latency $ring_period -from [get_ports {node_id[*]}] -to [get_clocks ring_clk]

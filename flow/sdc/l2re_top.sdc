@@ -94,10 +94,12 @@ set_output_delay {*}$ring_clock -max [expr {$scan_share * $ring_period}] [get_po
 set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[8]}]
 
 # Resets
-set_input_delay {*}$main_clock -max [expr {0.50 * $clk_period}] [get_ports rst_n]
-set_input_delay {*}$main_clock -min 0 [get_ports rst_n]
-set_input_delay {*}$ring_clock -max [expr {0.50 * $ring_period}] [get_ports ring_rst_n]
-set_input_delay {*}$ring_clock -min 0 [get_ports ring_rst_n]
+# Count the reset inputs from the clock source rather than from the tree, because their bound below ignores
+# clock latency and would otherwise lose the whole insertion delay to the launch side.
+set_input_delay -clock clk -max [expr {0.50 * $clk_period}] [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock ring_clk -max [expr {0.50 * $ring_period}] [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 0 [get_ports ring_rst_n]
 # Bound the reset inputs to one period and skip their hold check, because they are asserted asynchronously
 # and only reach the clear pins of the reset synchronisers in the top and the partitions.
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
