@@ -75,6 +75,11 @@ modes = ["func"]
 reason = "outside resets, asserted asynchronously and released through the reset synchronisers"
 
 [[crossing]]
+scheme = "static"
+from = ["node_id"]
+reason = "tied at the top to the partition's number, so it never changes"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.u_bridge.request", "u_ring_node.u_bridge.acknowledge", "u_ring_node.u_bridge.main_ready"]
 reason = "four-phase request and acknowledge of the ring bridge, and the main domain's ready level"
@@ -94,3 +99,8 @@ reason = "scan flops, chains and lock-up latches are added after synthesis"
 what = "latch"
 names = ["*lockup*"]
 reason = "lock-up latches where a scan chain changes clock tree"
+
+[[allow]]
+what = "unread_input"
+names = ["st_addr[0]", "st_addr[1]", "st_addr[2]", "st_addr[3]", "st_addr[4]"]
+reason = "the sector within a segment, which the summary does not track"

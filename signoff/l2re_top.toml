@@ -1,5 +1,5 @@
 # Top level l2re_top: implementation side of the sign-off
-include = "signoff/l2re_top.limits.toml"
+include = ["signoff/l2re_top.limits.toml", "signoff/l2re_top.power.toml"]
 design = "design.json"
 
 [files]
@@ -70,3 +70,4 @@ reason = "scan flops, chains and lock-up latches are added after synthesis"
 what = "latch"
 names = ["*lockup*"]
 reason = "lock-up latches where a scan chain changes clock tree"
+

@@ -4,6 +4,11 @@ source flow/scripts/setup.tcl
 set_dont_use $dont_use
 set reports $::env(FLOW_REPORTS)
 
+# Buffer every switching port
+# Sign-off wants a buffer between each port and the logic, so the port's load and drive are the
+# buffer's and not the fan-out's.
+buffer_ports -inputs -outputs
+
 # Repair slew, load and fanout
 # This also builds the buffer tree of scan_en, which now reaches every scan flop.
 estimate_parasitics -placement
