@@ -24,6 +24,7 @@ set macro_halo {2.16 1.08}
 set north_pins {rel_* cmp_* wb_* clk rst_n scan_*}
 set east_pins {ring_*}
 set store_prefixes {st0_ st1_ st2_ st3_}
+set store_port_patterns {st*_valid st*_addr[*] st*_ready}
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 

@@ -1,0 +1,26 @@
+Runs
+====
+
+Each row is one build of both levels or of one level, in the order made. Times are in ps at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, after extraction unless the stage
+says otherwise. Hold is the worst of the slow and fast corners. Area is the placed standard-cell area,
+taps and clock tree included, fill excluded. The records below explain each run that decided something.
+
+=====  =========  ============  ========  ========  =======  ========  =====  ========  ================
+run    level      stage         WNS       TNS       hold     overflow  DRC    area um2  record
+=====  =========  ============  ========  ========  =======  ========  =====  ========  ================
+p1     l2re_part  placed        +54.5     0         -4.2     n/a       n/a    3,360     p1_first_placement
+p1     l2re_top   placed        +58.7     0         +16.1    n/a       n/a    3,617     p1_first_placement
+b1     l2re_part  clock tree    -124.1    -124.1    +10.1    n/a       n/a    n/a       b1_node_id_bound
+b2     l2re_part  final         +27.3     0         +8.1     0         0      3,561.6   b1_node_id_bound
+b3     l2re_top   final         -40.7     -75.3     +11.1    0         1      n/a       b3_top_balance
+b4     both       final         +29.1     0         -3.6     0         0      n/a       b4_reset_and_hold
+c1     both       final         +24.3     0         +9.8     0         1      n/a       c1_spacing_leaves
+f1     both       final         +25.4     0         +1.2     0         0      n/a       f_balance_step
+f2     both       final         +34.4     0         -4.5     0         0      3,575.9   f_balance_step
+f3     l2re_top   final         +54.5     0         +11.1    0         0      n/a       f_balance_step
+s1     l2re_part  sign-off      +45.3     0         +5.3     0         0      3,538     s1_partition_signoff
+=====  =========  ============  ========  ========  =======  ========  =====  ========  ================
+
+In rows of both levels the figures are the partition's, except the top's hold in b4 and f2, which set
+the row's hold. DRC is the router's count; the sign-off DRC deck was first run in s1.
