@@ -194,8 +194,11 @@ package l2re_ref_model;
       return entry.id;
     endfunction
 
+    // Hold at most 255 credits, as the counter does
     function void credit();
-      credits++;
+      if (credits < 255) begin
+        credits++;
+      end
     endfunction
 
     // A done covers every pair of its request that was stored before the request left
@@ -287,6 +290,7 @@ package l2re_ref_model;
     int done_min = 2;
     int done_max = 8;
     bit done_random_order = '0;
+    bit done_hold = '0;
 
     int pending_id [$];
     logic [EPOCH_W-1:0] pending_epoch [$];
@@ -330,7 +334,7 @@ package l2re_ref_model;
           credit_budget--;
         end
       end
-      if (pending_id.size() > 0) begin
+      if (pending_id.size() > 0 && !done_hold) begin
         index = done_random_order ? $urandom_range(pending_id.size() - 1) : 0;
         if (pending_due[index] <= now) begin
           done = 1'b1;
