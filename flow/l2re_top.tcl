@@ -1,13 +1,15 @@
 # Top layout settings
 
 # Floorplan
-# The four partitions stand in a row about 2 um above the south edge with channels of about 5 um, and the
+# The four partitions stand in a row about 4 um above the south edge with channels of about 5 um, and the
 # strip above them holds the top's own logic and its two queue SRAMs. The die's width follows from the row.
+# The rows under the partitions hold the port buffers of the store ports, which pass straight up into the
+# partitions' store pins.
 set die_height 190.0
 set core_margin 1.08
 set site asap7sc7p5t
 set partition_master l2re_part
-set partition_gap_south 2.0
+set partition_gap_south 4.32
 set partition_channel 5.0
 set partition_channel_max 10.0
 # Snap partitions to 0.432 um in x (M5 track pitch and site width) and 2.16 um in y (rows and M4 tracks),
@@ -24,7 +26,6 @@ set macro_halo {2.16 1.08}
 set north_pins {rel_* cmp_* wb_* clk rst_n scan_*}
 set east_pins {ring_*}
 set store_prefixes {st0_ st1_ st2_ st3_}
-set store_port_patterns {st*_valid st*_addr[*] st*_ready}
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 

@@ -9,23 +9,6 @@ set reports $::env(FLOW_REPORTS)
 # buffer's and not the fan-out's.
 buffer_ports -inputs -outputs
 
-# Take the buffers off the top's store ports
-# The store ports pass straight up into the partitions, whose pins lie 2 um above them with no row
-# between, so their port buffers landed far off in the strip and cost the path 150 ps. The partition
-# buffers each store input at its own pin.
-if {$level eq "l2re_top"} {
-  set through {}
-  foreach port [get_ports $store_port_patterns] {
-    foreach pin [get_pins -of_objects [get_nets -of_objects $port]] {
-      lappend through [get_cells -of_objects $pin]
-    }
-  }
-  puts "store ports: [llength $through] port buffers taken off"
-  if {[llength $through] > 0} {
-    remove_buffers {*}$through
-  }
-}
-
 # Repair slew, load and fanout
 # This also builds the buffer tree of scan_en, which now reaches every scan flop.
 estimate_parasitics -placement

@@ -11,6 +11,9 @@ set final $results/final
 # so each supply is fed where one of those lines meets one of its own top straps.
 set points [open $final/power_sources.txt w]
 set table [open $final/power_sources.toml w]
+puts $table "# Top-level supply feed points, written by flow/scripts/power.tcl (make power-l2re_top); do not edit"
+puts $table "# They lie where the chip's M8 lines, every $chip_strap_pitch um from y = $chip_strap_offset um, cross the top's $supply_pin_layer straps."
+puts $table "\[power\]"
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set sources {}
