@@ -45,6 +45,12 @@ output_pct = [0, 10]
 
 # Clock-domain crossings of the ring bridge
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_part*"]
+reason = "both resets go to each partition's reset pins unsynchronised; each partition releases them through its own reset synchronisers, which its own sign-off checks"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
@@ -61,10 +67,10 @@ from = ["u_ring_node.*"]
 reason = "frame fields held while the request is open, and read data held while the acknowledge is high"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_part*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and lock-up latches are added after synthesis"
+reason = "scan flops, chains and lock-up latches are added after synthesis; the layout threads the top's own segment in ahead of partition 0, so the partitions' scan inputs differ from the RTL's; they feed only scan inputs, which are ignored while scan_en is 0"
 
 [[allow]]
 what = "latch"
