@@ -129,7 +129,7 @@ $$($(1)_DIR)/final/$(1).gds: $(call stamp,$$($(1)_DIR)/final/$(1).def flow/scrip
 
 # Layout picture
 $$($(1)_DIR)/final/$(1).png: $$($(1)_DIR)/final/$(1).gds flow/scripts/picture.py
-	@$(picture_run) -rd gds=$$< -rd layers=$(KIT_LYP) -rd out=$$@ -rd metals="$(PICTURE_METALS)" \
+	@$(picture_run) -rd gds=$$< -rd layers=$(KIT_LYP) -rd out=$$@ -rd metals="$(PICTURE_METALS_$(1))" \
 	  -rd width=$(word 1,$(PICTURE_SIZE_$(1))) -rd height=$(word 2,$(PICTURE_SIZE_$(1))) > $$($(1)_DIR)/logs/14_picture.log 2>&1 || \
 	  { tail -5 $$($(1)_DIR)/logs/14_picture.log; exit 1; }
 	@grep -h "^picture" $$($(1)_DIR)/logs/14_picture.log
@@ -147,7 +147,9 @@ gds-$(1): $$($(1)_DIR)/final/$(1).gds
 picture-$(1): $$($(1)_DIR)/final/$(1).png
 endef
 
-PICTURE_METALS := 20 30 40 50
+# Show the cells' M1 with the level's top layer, so that the floorplan stays readable
+PICTURE_METALS_l2re_part := 19 60
+PICTURE_METALS_l2re_top := 19 70
 PICTURE_SIZE_l2re_part := 300 600
 PICTURE_SIZE_l2re_top := 600 400
 EXTRA_DEPS_l2re_top := $(PART_LEF) $(PART_SLOW_LIB) $(PART_FAST_LIB)
@@ -296,10 +298,13 @@ SIGNOFF_JOBS ?= $(THREADS)
 # reads the partition's report. The own checks run even where the command fails, and any failure fails the target.
 .PHONY: signoff signoff-early
 signoff: $(PART_GDS) $(BUILD)/l2re_top/final/l2re_top.gds views-l2re_part $(TOP_SOURCES)
+	@cmp -s $(BUILD)/l2re_top/final/power_sources.toml signoff/l2re_top.power.toml || \
+	  { echo "signoff/l2re_top.power.toml differs from the layout's feed points: copy $(BUILD)/l2re_top/final/power_sources.toml"; exit 1; }
 	@status=0; \
 	  $(SIGNOFF) run signoff/l2re_part.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  $(SIGNOFF) run signoff/l2re_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  $(MAKE) --no-print-directory -k own-checks || status=1; \
+	  $(MAKE) --no-print-directory own-check-faults || status=1; \
 	  exit $$status
 
 # Early sign-off of each level on its placed design
@@ -317,7 +322,7 @@ signoff-early: $(PART_DIR)/6_detail_place.odb $(BUILD)/l2re_top/6_detail_place.o
 # the partition is placed here).
 CI_CHECKS ?= lock,design,bench,mutants
 .PHONY: ci ci-function ci-early
-ci: ci-function ci-flow eqcheck ci-early
+ci: ci-function ci-flow ci-faults eqcheck ci-early
 	@echo "CI: all stages passed"
 
 ci-function:
@@ -329,3 +334,5 @@ ci-early: $(PART_DIR)/5_scan_stitch.odb $(BUILD)/l2re_top/synth.v
 	@echo "== early sign-off of both levels"
 	$(SIGNOFF) run signoff/l2re_part.toml -j $(SIGNOFF_JOBS) --early $(PART_DIR)/5_scan_stitch.def --out $(BUILD)/ci/early_l2re_part
 	$(SIGNOFF) run signoff/l2re_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/l2re_top/synth.v --out $(BUILD)/ci/early_l2re_top
+
+include tests/faults.mk
