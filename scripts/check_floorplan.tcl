@@ -8,6 +8,8 @@ set level $::env(CHECK_LEVEL)
 read_lef $::env(TECH_LEF)
 foreach lef $::env(LEF_FILES) { read_lef $lef }
 read_db $::env(CHECK_DB)
+# Apply an optional fault to the database in memory
+if {[info exists ::env(CHECK_EDIT)]} { source $::env(CHECK_EDIT) }
 source flow/$level.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
