@@ -20,6 +20,10 @@ f1     both       final         +25.4     0         +1.2     0         0      n/
 f2     both       final         +34.4     0         -4.5     0         0      3,575.9   f_balance_step
 f3     l2re_top   final         +54.5     0         +11.1    0         0      n/a       f_balance_step
 s1     l2re_part  sign-off      +45.3     0         +5.3     0         0      3,538     s1_partition_signoff
+s2     l2re_top   sign-off      +43.5     0         +10.6    0         n/a    2,939     s2_top_signoff
+f4     l2re_top   final         +45.9     0         +12.5    0         0      3,039     s2_top_signoff
+s3     l2re_part  sign-off      +42.5     0         +7.7     0         0      3,561     s2_top_signoff
+s4     l2re_top   sign-off      +49.4     0         +11.5    0         0      2,982     s2_top_signoff
 =====  =========  ============  ========  ========  =======  ========  =====  ========  ================
 
 In rows of both levels the figures are the partition's, except the top's hold in b4 and f2, which set

@@ -22,15 +22,16 @@ l2re_top,bench_release_first_request_cycles,11
 l2re_top,bench_release_overhead_cycles,11
 l2re_top,bench_store_hit_rate_pct,100
 l2re_top,bench_store_new_page_rate_pct,50
-l2re_top,cell_area_um2,2939.09
-l2re_top,core_area_um2,14880.1
+l2re_top,cell_area_um2,2981.51
+l2re_top,core_area_um2,53583.8
 l2re_top,die_area_um2,54665.3
 l2re_top,excepted_endpoints,352
 l2re_top,exceptions,10
-l2re_top,hold_slack_ns,0.010591
+l2re_top,hold_slack_ns,0.011475
 l2re_top,max_delays_ns,6.0416
 l2re_top,period_ns,1.0416
-l2re_top,setup_slack_ns,0.043471
+l2re_top,power_mw,86.9152
+l2re_top,setup_slack_ns,0.049421
 l2re_top,synth_cells,15005
 l2re_top,timed_endpoints,16928
-l2re_top,wire_length_um,197722
+l2re_top,wire_length_um,208543

@@ -77,3 +77,10 @@ what = "latch"
 names = ["*lockup*"]
 reason = "lock-up latches where a scan chain changes clock tree"
 
+
+# Scope release bound in the bench's duplicate-page case
+# The specification's bound of D + 40 cycles holds for every scope release, also when a page is held in a
+# partition's buffer and in its summary at once.
+[[goal]]
+figure = "bench_duplicate_release_overhead_cycles"
+max = 40
