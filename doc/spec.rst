@@ -699,9 +699,9 @@ Floorplan
 Partition
 ---------
 
-The partition is about 1:2, with a first core estimate of 61 x 120 um, resized
-from the first synthesis at the chosen buffer depth (see below). Data enters at
-the south edge and leaves at the north edge.
+The partition's core is 65 x 131 um and its die 67.16 x 133.16 um, about 1:2.
+The outline is derived below from the placed cell area. Data enters at the
+south edge and leaves at the north edge.
 
 * The bitmap SRAM stands on the west edge of the core, mirrored (``MY``) so
   that its pins face east. The tag SRAM stands on the east edge, unmirrored
@@ -731,11 +731,12 @@ supplies                             grid    M6
 Top
 ---
 
-The top is a rectangle of about 270 x 180 um. The four partitions stand in a
+The top is a rectangle of 287.71 x 190 um. The four partitions stand in a
 row along its south edge, ``u_part0`` in the west to ``u_part3`` in the east,
-2 um above the die edge, with channels of about 5 um between them (10 um at
-most). A strip about 55 um high above them holds the top's own logic and its
-two SRAMs.
+4.32 um above the die edge, with channels of 5.42 um between them (10 um at
+most). The rows under the partitions hold the port buffers of the store ports.
+A strip about 50 um high above them holds the top's own logic and its two
+SRAMs.
 
 * The four-way merge sits at the centre of the strip. The two queue SRAMs
   stand on either side of it with their pins facing it, the western one
@@ -774,37 +775,41 @@ Partition outline
 -----------------
 
 The SRAMs take 16.72 x 84 um (1,404.5 um2) and 16.72 x 42 um (702.2 um2),
-together 2,106.7 um2. The first estimate of the partition is about 20,000
-cells, about 2,900 um2 after the clock tree and repair. The core area less the
-macros must then be 2,900 / 0.56 = 5,179 um2, so the core must be 7,285 um2.
-At a height of 120 um that is 60.7 um wide, rounded up to 61 x 120 um, which
-gives 55.6%. A core of 60 x 120 um would give 56.9%.
+together 2,106.7 um2. For a placed cell area C, the core must be
+C / 0.56 + 2,106.7 um2, so that the cells fill 56% of the core outside the
+SRAMs.
 
-The outline is resized from the first synthesis. For a placed cell area C, the
-core is (C / 0.56 + 2,106.7) um2 at a height of 120 um. A depth of 24 adds
-about 274 um2 of scan flops, which gives about 64.8 x 120 um.
+The first estimate was about 20,000 cells or 2,900 um2, which gave a core of
+61 x 120 um. The first synthesis at ``CB_DEPTH`` 16 placed 3,360 um2 of cells
+and taps (run p1), so the core grew to 65 x 131 um (8,515 um2), about 1:2.
+The routed partition of run s3 has 3,598.7 um2 of cells, taps and clock tree,
+which is 56.2% of the 6,400.1 um2 outside the SRAMs.
 
 The keep-outs take about 400 um2 of the area outside the macros, so the
 placer sees a density of about 60% where it may place.
 
-The partition's die adds 0.5 um on each side of the core for its pins, so the
-first die is 62 x 121 um.
+The die adds 1.08 um on each side of the core for the pins and the outer
+rails, which gives 67.16 x 133.16 um (8,943 um2).
 
 Top outline
 -----------
 
-The width is the four partition dies, three channels and an edge on each
-side: 4 x 62 + 3 x 5 + 2 x 3.5 = 270 um. The height is the 2 um gap at the
-south edge, the partition die, the strip and a north edge: 2 + 121 + 55 + 2 =
-180 um. The strip holds the queue SRAMs (42 um high, 46 um with their
-keep-outs) and the top's own logic, about 10,000 cells or about 1,450 um2.
-When the partition grows, the top grows by four times its width.
+The width is the four partition dies, three channels of 5.42 um and an edge
+of 1.30 um on the west side, 4 x 67.16 + 3 x 5.42 + 1.30 = 286.18 um, with an
+east edge of 1.53 um where the width is rounded up to the 0.432 um grid, so
+287.71 um. The height is 190 um: the 4.32 um gap at the south edge, which
+holds the store ports' buffers, the 133.16 um partition die, a 5 um channel,
+the strip of about 46 um for the queue SRAMs (42 um high) and the top's own
+logic, and the north edge. The top's own logic came to 15,005 cells at
+synthesis against the estimate of 10,000, and to 2,982 um2 placed and
+routed (run s4). When the partition grows, the top grows by four times its
+width.
 
 Pin counts
 ----------
 
 The partition has 42 pins on its south edge and 283 on its north edge. At
-61 um the north edge has room for them at a pitch of four M5 tracks. The top
+65 um the north edge has room for them at a pitch of four M5 tracks. The top
 has 168 store pins on its south edge, 142 pins on its north edge and 100 ring
 pins on its east edge.
 
@@ -827,7 +832,7 @@ top ports                                       clock  budget  A0
 The partition's budgets are derived from these.
 
 * The store port passes through the top with no register. The partition gets
-  the top's 40% plus 5% (52 ps) for the top's port buffer and its 2 um of wire,
+  the top's 40% plus 5% (52 ps) for the top's port buffer and its 4 um of wire,
   so ``st_valid`` and ``st_addr`` have an input delay of 45% and ``st_ready``
   an output delay of 45%.
 * ``cmd_*``, ``node_id`` and ``rec_credit`` are driven by top flops and
