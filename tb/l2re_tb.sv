@@ -1097,6 +1097,10 @@ module l2re_tb;
     wait_stores();
     put_release(OP_RANGE, page_at(60, 4), page_at(60, 7));
     clean_release();
+    range_window_edges();
+    range_kept_ways();
+    range_aliasing_groups();
+    range_victim_at_start();
   endtask
 
   // Reset the main domain in mid-traffic
@@ -1446,6 +1450,7 @@ module l2re_tb;
     link.set_depth(32);
     link.credit_budget = -1;
     wait_completions();
+    merge_fairness();
   endtask
 
   // Release while stores wait without credit
@@ -1663,6 +1668,7 @@ module l2re_tb;
     measure_release("page in one sub-bank's buffer and another's summary", OP_SCOPE, '0, '0,
                     first_cycles, overhead);
     check(overhead >= 0 && overhead <= 40, $sformatf("release overhead %0d cycles, limit 40", overhead));
+    stalled_release_ports();
   endtask
 
   // Pages of the protocol model scenarios
@@ -2199,6 +2205,7 @@ module l2re_tb;
                                                             index % 5, frame[35:4]));
     end
     ring_out_ready_percent = 100;
+    buffer_entries();
   endtask
 
   // Run constrained-random traffic
@@ -2247,6 +2254,286 @@ module l2re_tb;
     ring_expect_read(4, 2, sb.releases_completed, '1, "releases completed");
     ring_expect_read(4, 3, sb.requests_issued, '1, "requests issued");
     ring_expect_read(4, 4, 0, '1, "done errors");
+  endtask
+
+  // Empty one way of each set with a range release, keep the other, then time a scope release
+  // Pages differ between ports, so that no heads join and every port's records count in the bound.
+  task automatic range_kept_ways();
+    int first_cycles;
+    int overhead;
+
+    $display("range: range release empties one way of 96 sets on every port and keeps the other");
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int set = 0; set < 96; set++) begin
+        if (set < 48) begin
+          put_store(bank, page_at(200 + bank, set), set % 64);
+          put_store(bank, page_at(210 + bank, set), 63 - set % 64);
+        end else begin
+          put_store(bank, page_at(210 + bank, set), 63 - set % 64);
+          put_store(bank, page_at(200 + bank, set), set % 64);
+        end
+      end
+      for (int index = 0; index < 16; index++) begin
+        put_store(bank, page_at(220 + bank, 100 + index), 2);
+      end
+    end
+    wait_stores();
+    wait_quiet();
+    put_release(OP_RANGE, page_at(200, 0), page_at(203, 255));
+    wait_completions();
+    wait_quiet();
+
+    // Check that the emptied ways were invalidated, so they cost nothing in the next scope release
+    measure_release("scope release after one way per set was released", OP_SCOPE, '0, '0, first_cycles, overhead);
+    check(overhead >= 0 && overhead <= 40,
+          $sformatf("scope release after the range release: overhead %0d cycles, limit 40", overhead));
+  endtask
+
+  // Time a range release whose window holds out-of-range pages in every group of sixteen sets
+  task automatic range_aliasing_groups();
+    int first_cycles;
+    int overhead;
+
+    $display("range: range release whose window holds 240 sets of out-of-range pages in 15 groups, all ports");
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int set = 0; set < 240; set++) begin
+        put_store(bank, page_at(230, set), set % 64);
+      end
+      put_store(bank, page_at(231, 250), 7);
+      for (int index = 0; index < 16; index++) begin
+        put_store(bank, page_at(232, 240 + index), 1);
+      end
+    end
+    wait_stores();
+    wait_quiet();
+    measure_release("range release with 240 aliasing sets", OP_RANGE, page_at(231, 0), page_at(231, 250),
+                    first_cycles, overhead);
+    check(first_cycles >= 0 && first_cycles <= 16 + 240,
+          $sformatf("range's first request after %0d cycles, limit 16 + 240 aliasing sets", first_cycles));
+    clean_release();
+  endtask
+
+  // Start and end set windows inside every group of sixteen sets
+  task automatic range_window_edges();
+    int intersect_sets [5] = '{4, 5, 8, 10, 11};
+
+    $display("range: set windows starting and ending inside each group of sixteen sets, all ports");
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int group = 0; group < 16; group++) begin
+        foreach (intersect_sets[index]) begin
+          put_store(bank, page_at(400 + 4 * group, 16 * group + intersect_sets[index]), intersect_sets[index]);
+        end
+        put_store(bank, page_at(402 + 4 * group, 16 * group + 12), 12);
+        put_store(bank, page_at(402 + 4 * group, 16 * group + 13), 13);
+        put_store(bank, page_at(402 + 4 * group, 16 * group + 15), 15);
+        put_store(bank, page_at(403 + 4 * group, 16 * group + 1), 1);
+        put_store(bank, page_at(403 + 4 * group, 16 * group + 2), 2);
+      end
+
+      // Push every page into the summary
+      for (int index = 0; index < 16; index++) begin
+        put_store(bank, page_at(470, 16 * index), 0);
+      end
+    end
+    wait_stores();
+    wait_quiet();
+
+    // Release sets 5 to 10 of each group, then the wrapped window from set 13 of the group to set 1 of it
+    for (int group = 0; group < 16; group++) begin
+      put_release(group % 2 == 0 ? OP_RANGE : OP_MIGRATE, page_at(400 + 4 * group, 16 * group + 5),
+                  page_at(400 + 4 * group, 16 * group + 10));
+      put_release(OP_RANGE, page_at(402 + 4 * group, 16 * group + 13), page_at(403 + 4 * group, 16 * group + 1));
+      wait_completions();
+    end
+    clean_release();
+  endtask
+
+  task automatic put_trigger(logic [PAGE_W-1:0] page);
+    for (int bank = 0; bank < 4; bank++) begin
+      put_store(bank, page, 2);
+    end
+  endtask
+
+  // Sweep a range release around the displacement of a page above its range into the victim buffer
+  // The page has every bit set and the range ends one page below it.
+  task automatic range_victim_at_start();
+    logic [PAGE_W-1:0] outside;
+    logic [PAGE_W-1:0] trigger;
+    longint start;
+
+    $display("range: range release sweeping the displacement of a page just above the range");
+    outside = '1;
+    for (int distance = -8; distance <= 8; distance++) begin
+      restart(1'b0);
+      trigger = page_at(600 + distance + 8, 8'h50);
+      for (int bank = 0; bank < 4; bank++) begin
+        put_store(bank, outside, 5);
+        for (int index = 0; index < 15; index++) begin
+          put_store(bank, page_at(600 + distance + 8, 8'h41 + index), 1);
+        end
+      end
+      wait_stores();
+      watch_page = outside;
+      watch_requests = 0;
+      watch_on = 1'b1;
+
+      // Offer the displacing stores and the release at the chosen distance
+      start = cycle + 4;
+      wait_cycle(start);
+      if (distance >= 0) begin
+        put_trigger(trigger);
+        wait_cycle(start + distance);
+        put_release(OP_RANGE, '0, outside - 1'b1);
+      end else begin
+        put_release(OP_RANGE, '0, outside - 1'b1);
+        wait_cycle(start - distance);
+        put_trigger(trigger);
+      end
+      wait_stores();
+      wait_completions();
+      check(watch_requests == 0,
+            $sformatf("page %h above the range requested %0d times by the range release (distance %0d)",
+                      outside, watch_requests, distance));
+      watch_on = 1'b0;
+      clean_release();
+    end
+  endtask
+
+  // Read the entry and allocation counts around a full coalescing buffer
+  task automatic buffer_entries();
+    $display("registers: entries and allocations with a full coalescing buffer, round-robin displacement");
+    restart(1'b0);
+    while (!main_up) begin
+      tick();
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < 16; index++) begin
+        put_store(bank, page_at(700 + bank, 16 * index + bank), 1);
+      end
+    end
+    wait_stores();
+    for (int node = 0; node < 4; node++) begin
+      ring_expect_read(node, 6, 16, '1, "entries after 16 new pages");
+      ring_expect_read(node, 2, 16, '1, "allocations after 16 new pages");
+    end
+
+    // Store to every held page again, which must hit
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < 16; index++) begin
+        put_store(bank, page_at(700 + bank, 16 * index + bank), 2);
+      end
+    end
+    wait_stores();
+    for (int node = 0; node < 4; node++) begin
+      ring_expect_read(node, 2, 16, '1, "allocations after hits to the 16 held pages");
+    end
+
+    // Displace the oldest page with a new one, then hit the other fifteen
+    for (int bank = 0; bank < 4; bank++) begin
+      put_store(bank, page_at(710 + bank, 7), 3);
+      for (int index = 1; index < 16; index++) begin
+        put_store(bank, page_at(700 + bank, 16 * index + bank), 4);
+      end
+    end
+    wait_stores();
+    for (int node = 0; node < 4; node++) begin
+      ring_expect_read(node, 6, 16, '1, "entries after a displacement");
+      ring_expect_read(node, 2, 17, '1, "allocations after one displacement and fifteen hits");
+    end
+
+    // Return to the displaced page, which must allocate again
+    for (int bank = 0; bank < 4; bank++) begin
+      put_store(bank, page_at(700 + bank, bank), 5);
+    end
+    wait_stores();
+    for (int node = 0; node < 4; node++) begin
+      ring_expect_read(node, 2, 18, '1, "allocations after a store to the displaced page");
+    end
+    clean_release();
+    for (int node = 0; node < 4; node++) begin
+      ring_expect_read(node, 6, 16, '1, "entries left with empty maps by a scope release");
+    end
+  endtask
+
+  // Count the requests of a release ahead of one watched page
+  bit fair_on = 1'b0;
+  logic [PAGE_W-1:0] fair_page = '0;
+  int fair_count = 0;
+  int fair_index = -1;
+
+  always @(posedge clk) begin
+    if (fair_on && wb_valid) begin
+      if (fair_index < 0 && wb_seg[WB_SEG_W-1:SEGMENT_W] == fair_page) begin
+        fair_index = fair_count;
+      end
+      fair_count++;
+    end
+  end
+
+  // Hold one large-key record against a stream of smaller keys from the other ports
+  // The merge selects nothing during the walk until the lonely port shows its head. The head then loses
+  // at most eight selections, and after that only a starving head of each other port can go first, so at
+  // most eleven one-segment requests precede its own.
+  task automatic merge_fairness();
+    for (int lonely = 0; lonely < 4; lonely++) begin
+      $display("credit: one page in set 250 on port %0d against 12 smaller keys on each other port", lonely);
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int index = 0; index < 12 && bank != lonely; index++) begin
+          put_store(bank, page_at(800 + bank, index), index);
+        end
+      end
+      put_store(lonely, page_at(810, 250), 9);
+      wait_stores();
+      wait_quiet();
+      fair_page = page_at(810, 250);
+      fair_count = 0;
+      fair_index = -1;
+      fair_on = 1'b1;
+      put_release(OP_SCOPE);
+      wait_completions();
+      fair_on = 1'b0;
+      $display("  lonely page requested after %0d of %0d requests", fair_index, fair_count);
+      check(fair_index >= 0 && fair_index <= 11,
+            $sformatf("port %0d's head requested after %0d other requests, limit 8 losses and 3 starving heads",
+                      lonely, fair_index));
+      wait_quiet();
+    end
+  endtask
+
+  // Fill one port without credit until it stalls, then release and drain
+  task automatic stalled_release_on(int bank, bit hits);
+    int offered;
+    restart(1'b1);
+    for (int index = 0; index < 420; index++) begin
+      put_store(bank, page_at(3072 + index, 0), index % 64);
+      if (hits && index > 0) begin
+        put_store(bank, page_at(3071 + index, 0), (index + 30) % 64);
+      end
+    end
+    offered = store_queue[bank].size();
+    while (stall_cycles[bank] < 40) begin
+      tick();
+      if (stores_empty()) begin
+        sb.fail($sformatf("port %0d never stalled without credit", bank));
+        return;
+      end
+    end
+    $display("  port %0d stalled after %0d stores", bank, offered - store_queue[bank].size());
+    put_release(OP_SCOPE);
+    wait_accepted(200);
+    tick(30);
+    link.credit_hold = 1'b0;
+    wait_stores(8000);
+    wait_completions(8000);
+    clean_release(8000);
+  endtask
+
+  task automatic stalled_release_ports();
+    for (int bank = 1; bank < 4; bank++) begin
+      $display("late review 3: both input registers waiting on port %0d when a scope release arrives", bank);
+      stalled_release_on(bank, 1'b0);
+      stalled_release_on(bank, 1'b1);
+    end
   endtask
 
   // Run the selected test
