@@ -24,6 +24,7 @@ s2     l2re_top   sign-off      +43.5     0         +10.6    0         n/a    2,
 f4     l2re_top   final         +45.9     0         +12.5    0         0      3,039     s2_top_signoff
 s3     l2re_part  sign-off      +42.5     0         +7.7     0         0      3,561     s2_top_signoff
 s4     l2re_top   sign-off      +49.4     0         +11.5    0         0      2,982     s2_top_signoff
+m1     both       bench         n/a       n/a       n/a      n/a       n/a    n/a       m1_mutant_survivors
 =====  =========  ============  ========  ========  =======  ========  =====  ========  ================
 
 In rows of both levels the figures are the partition's, except the top's hold in b4 and f2, which set
