@@ -295,7 +295,8 @@ own-checks: scan-shift-l2re_part scan-shift-l2re_top reset-sim flat-timing figur
 # Sign-off
 SIGNOFF_JOBS ?= $(THREADS)
 # Every level is built to its stream first, then the partition is judged before the top, whose configuration
-# reads the partition's report. The own checks run even where the command fails, and any failure fails the target.
+# reads the partition's report. The own checks run even where the command fails, then revision B0 is built by
+# its ECO and judged, and any failure fails the target.
 .PHONY: signoff signoff-early
 signoff: $(PART_GDS) $(BUILD)/l2re_top/final/l2re_top.gds views-l2re_part $(TOP_SOURCES)
 	@cmp -s $(BUILD)/l2re_top/final/power_sources.toml signoff/l2re_top.power.toml || \
@@ -305,6 +306,7 @@ signoff: $(PART_GDS) $(BUILD)/l2re_top/final/l2re_top.gds views-l2re_part $(TOP_
 	  $(SIGNOFF) run signoff/l2re_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	  $(MAKE) --no-print-directory -k own-checks || status=1; \
 	  $(MAKE) --no-print-directory own-check-faults || status=1; \
+	  $(MAKE) --no-print-directory signoff-b0 || status=1; \
 	  exit $$status
 
 # Early sign-off of each level on its placed design
@@ -336,3 +338,4 @@ ci-early: $(PART_DIR)/5_scan_stitch.odb $(BUILD)/l2re_top/synth.v
 	$(SIGNOFF) run signoff/l2re_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/l2re_top/synth.v --out $(BUILD)/ci/early_l2re_top
 
 include tests/faults.mk
+include eco/eco.mk

@@ -6,8 +6,21 @@ if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
 if {[info exists ::sdc_mode]} { set mode $::sdc_mode }
 if {$mode ni {func shift}} { error "l2re_part.sdc: unknown mode $mode" }
 
+# Select revision
+# B0 runs the main clock at 1.0 GHz, A0 at 960 MHz.
+set revision A0
+if {[info exists ::env(L2RE_REVISION)]} { set revision $::env(L2RE_REVISION) }
+if {[info exists ::L2RE_REVISION]} { set revision $::L2RE_REVISION }
+if {$revision ni {A0 B0}} { error "l2re_part.sdc: unknown revision $revision" }
+
 # Clocks
-if {$mode eq "func"} { set clk_period 1041.6 } else { set clk_period 5000.0 }
+if {$mode ne "func"} {
+  set clk_period 5000.0
+} elseif {$revision eq "B0"} {
+  set clk_period 1000.0
+} else {
+  set clk_period 1041.6
+}
 set ring_period 5000.0
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
