@@ -70,6 +70,8 @@ module l2re_part
   logic [CB_DEPTH-1:0]             buffer_pending;
   logic [CB_DEPTH-1:0][PAGE_W-1:0] buffer_page;
   logic [CB_DEPTH-1:0][MAP_W-1:0]  buffer_map;
+  logic [CB_DEPTH-1:0]             emitted_valid;
+  logic [CB_DEPTH-1:0][MAP_W-1:0]  emitted_map;
   logic                            allocation;
   logic [4:0]                      entries_valid;
 
@@ -238,31 +240,33 @@ module l2re_part
   l2re_part_coalescing_buffer #(
     .CB_DEPTH (CB_DEPTH)
   ) u_buffer (
-    .clk          (clk),
-    .rst_n        (reset_n),
-    .scan_en      (scan_en),
-    .head_valid   (head_valid),
-    .head_page    (head_page),
-    .head_segment (head_segment),
-    .head_pending (head_pending),
-    .head_consume (head_consume),
-    .head_miss    (head_miss),
-    .hold         (hold),
-    .pass_start   (walk_start_q),
-    .pass_scope   (walk_scope),
-    .pass_migrate (walk_migrate),
-    .pass_first   (walk_first_q),
-    .pass_last    (walk_last_q),
-    .emit         (emit_buffer),
-    .pending      (buffer_pending),
-    .entry_page   (buffer_page),
-    .entry_map    (buffer_map),
-    .victim_room  (victim_room),
-    .victim_push  (victim_push),
-    .victim_page  (victim_push_page),
-    .victim_map   (victim_push_map),
-    .allocation   (allocation),
-    .valid_count  (entries_valid)
+    .clk           (clk),
+    .rst_n         (reset_n),
+    .scan_en       (scan_en),
+    .head_valid    (head_valid),
+    .head_page     (head_page),
+    .head_segment  (head_segment),
+    .head_pending  (head_pending),
+    .head_consume  (head_consume),
+    .head_miss     (head_miss),
+    .hold          (hold),
+    .pass_start    (walk_start_q),
+    .pass_scope    (walk_scope),
+    .pass_migrate  (walk_migrate),
+    .pass_first    (walk_first_q),
+    .pass_last     (walk_last_q),
+    .emit          (emit_buffer),
+    .pending       (buffer_pending),
+    .entry_page    (buffer_page),
+    .entry_map     (buffer_map),
+    .emitted_valid (emitted_valid),
+    .emitted_map   (emitted_map),
+    .victim_room   (victim_room),
+    .victim_push   (victim_push),
+    .victim_page   (victim_push_page),
+    .victim_map    (victim_push_map),
+    .allocation    (allocation),
+    .valid_count   (entries_valid)
   );
 
   // Victim buffer
@@ -398,7 +402,9 @@ module l2re_part
   );
 
   // Summary update and walker visits
-  l2re_part_summary_update u_summary (
+  l2re_part_summary_update #(
+    .CB_DEPTH (CB_DEPTH)
+  ) u_summary (
     .clk              (clk),
     .rst_n            (reset_n),
     .issue_valid      (issue_valid),
@@ -414,6 +420,9 @@ module l2re_part
     .walk_first       (walk_first_q),
     .walk_last        (walk_last_q),
     .epoch            (epoch_q),
+    .entry_page       (buffer_page),
+    .emitted_valid    (emitted_valid),
+    .emitted_map      (emitted_map),
     .write_valid      (write_valid),
     .write_set        (write_set),
     .write_tag_row    (write_tag_row),

@@ -23,6 +23,8 @@ module l2re_part_coalescing_buffer
   output logic [CB_DEPTH-1:0]             pending,
   output logic [CB_DEPTH-1:0][PAGE_W-1:0] entry_page,
   output logic [CB_DEPTH-1:0][MAP_W-1:0]  entry_map,
+  output logic [CB_DEPTH-1:0]             emitted_valid,
+  output logic [CB_DEPTH-1:0][MAP_W-1:0]  emitted_map,
   input  logic                            victim_room,
   output logic                            victim_push,
   output logic [PAGE_W-1:0]               victim_page,
@@ -35,14 +37,17 @@ module l2re_part_coalescing_buffer
 
   logic [CB_DEPTH-1:0]             entry_valid_q;
   logic [CB_DEPTH-1:0]             pending_q;
+  logic [CB_DEPTH-1:0]             emitted_valid_q;
   logic [POINTER_W-1:0]            pointer_q;
 
   logic [CB_DEPTH-1:0]             hit;
   logic [CB_DEPTH-1:0]             merge_select;
   logic [CB_DEPTH-1:0]             allocate_select;
   logic [CB_DEPTH-1:0]             in_range;
+  logic [CB_DEPTH-1:0]             free_select;
   logic [CB_DEPTH-1:0]             entry_enable;
   logic [CB_DEPTH-1:0]             entry_clock;
+  logic [CB_DEPTH-1:0]             emitted_clock;
   logic [CB_DEPTH-1:0][PAGE_W-1:0] page_next;
   logic [CB_DEPTH-1:0][MAP_W-1:0]  map_next;
   logic [MAP_W-1:0]                segment_bit;
@@ -54,6 +59,7 @@ module l2re_part_coalescing_buffer
 
   assign segment_bit = MAP_W'(1) << head_segment;
   assign pending = pending_q;
+  assign emitted_valid = emitted_valid_q;
 
   // Compare the head store with every entry
   always_comb begin
@@ -92,6 +98,7 @@ module l2re_part_coalescing_buffer
     for (int i = 0; i < CB_DEPTH; i++) begin
       merge_select[i] = merge & hit[i];
       allocate_select[i] = allocate & (pointer_q == POINTER_W'(i));
+      free_select[i] = emit[i] & pass_migrate & ~merge_select[i];
     end
   end
 
@@ -117,25 +124,33 @@ module l2re_part_coalescing_buffer
     end
   end
 
-  // Update valid and pending flags and the victim pointer
+  // Update valid, pending and emitted flags and the victim pointer
   // A migration frees an emitted entry only when no store merges into it. A store that merges in the
   // first cycle of a walk is covered by the pass, so it flags its entry even when the map was empty.
+  // The emitted flag holds from the emission until the next walk starts or the entry is freed or
+  // reallocated, so it always names bits that the current walk has sent for the entry's own page.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid_q <= '0;
       pending_q <= '0;
+      emitted_valid_q <= '0;
       pointer_q <= '0;
     end else begin
       for (int i = 0; i < CB_DEPTH; i++) begin
         if (allocate_select[i]) begin
           entry_valid_q[i] <= 1'b1;
-        end else if (emit[i] && pass_migrate && !merge_select[i]) begin
+        end else if (free_select[i]) begin
           entry_valid_q[i] <= 1'b0;
         end
         if (pass_start) begin
           pending_q[i] <= entry_valid_q[i] & ((|entry_map[i]) | merge_select[i]) & in_range[i];
         end else if (emit[i]) begin
           pending_q[i] <= 1'b0;
+        end
+        if (pass_start || allocate_select[i]) begin
+          emitted_valid_q[i] <= 1'b0;
+        end else if (emit[i]) begin
+          emitted_valid_q[i] <= ~free_select[i];
         end
       end
       if (allocate) begin
@@ -148,10 +163,11 @@ module l2re_part_coalescing_buffer
     end
   end
 
-  // Store page and map behind one clock gate per entry
+  // Store page and map behind one clock gate per entry, and the emitted map behind another
   for (genvar i = 0; i < CB_DEPTH; i++) begin : g_entry
     logic [PAGE_W-1:0] page_q;
     logic [MAP_W-1:0]  map_q;
+    logic [MAP_W-1:0]  emitted_map_q;
 
     l2re_clock_gate u_clock_gate (
       .clk         (clk),
@@ -165,8 +181,20 @@ module l2re_part_coalescing_buffer
       map_q <= map_next[i];
     end
 
+    l2re_clock_gate u_emitted_gate (
+      .clk         (clk),
+      .enable      (emit[i]),
+      .test_enable (scan_en),
+      .gated_clk   (emitted_clock[i])
+    );
+
+    always_ff @(posedge emitted_clock[i]) begin
+      emitted_map_q <= entry_map[i];
+    end
+
     assign entry_page[i] = page_q;
     assign entry_map[i] = map_q;
+    assign emitted_map[i] = emitted_map_q;
   end
 
   // Count valid entries

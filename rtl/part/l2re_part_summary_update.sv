@@ -1,38 +1,43 @@
 // Summary read, merge and write pipeline
 module l2re_part_summary_update
   import l2re_pkg::*;
-(
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              issue_valid,
-  input  logic              issue_walker,
-  input  logic [SET_W-1:0]  issue_set,
-  input  logic [TAG_W-1:0]  issue_tag,
-  input  logic [MAP_W-1:0]  issue_map,
-  input  logic              issue_stamp,
-  input  logic              issue_marked,
-  input  logic [63:0]       tag_rdata,
-  input  logic [127:0]      bitmap_rdata,
-  input  logic              walk_scope,
-  input  logic [PAGE_W-1:0] walk_first,
-  input  logic [PAGE_W-1:0] walk_last,
-  input  logic              epoch,
-  output logic              write_valid,
-  output logic [SET_W-1:0]  write_set,
-  output logic [63:0]       write_tag_row,
-  output logic [127:0]      write_bitmap_row,
-  output logic              clear_valid,
-  output logic [SET_W-1:0]  clear_set,
-  output logic              record0_valid,
-  output logic [PAGE_W-1:0] record0_page,
-  output logic [MAP_W-1:0]  record0_map,
-  output logic              record1_valid,
-  output logic [PAGE_W-1:0] record1_page,
-  output logic [MAP_W-1:0]  record1_map,
-  output logic [1:0]        release_count,
-  output logic              early_flush,
-  output logic              merge_busy,
-  output logic              walker_in_flight
+#(
+  parameter int CB_DEPTH = 16
+) (
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            issue_valid,
+  input  logic                            issue_walker,
+  input  logic [SET_W-1:0]                issue_set,
+  input  logic [TAG_W-1:0]                issue_tag,
+  input  logic [MAP_W-1:0]                issue_map,
+  input  logic                            issue_stamp,
+  input  logic                            issue_marked,
+  input  logic [63:0]                     tag_rdata,
+  input  logic [127:0]                    bitmap_rdata,
+  input  logic                            walk_scope,
+  input  logic [PAGE_W-1:0]               walk_first,
+  input  logic [PAGE_W-1:0]               walk_last,
+  input  logic                            epoch,
+  input  logic [CB_DEPTH-1:0][PAGE_W-1:0] entry_page,
+  input  logic [CB_DEPTH-1:0]             emitted_valid,
+  input  logic [CB_DEPTH-1:0][MAP_W-1:0]  emitted_map,
+  output logic                            write_valid,
+  output logic [SET_W-1:0]                write_set,
+  output logic [63:0]                     write_tag_row,
+  output logic [127:0]                    write_bitmap_row,
+  output logic                            clear_valid,
+  output logic [SET_W-1:0]                clear_set,
+  output logic                            record0_valid,
+  output logic [PAGE_W-1:0]               record0_page,
+  output logic [MAP_W-1:0]                record0_map,
+  output logic                            record1_valid,
+  output logic [PAGE_W-1:0]               record1_page,
+  output logic [MAP_W-1:0]                record1_map,
+  output logic [1:0]                      release_count,
+  output logic                            early_flush,
+  output logic                            merge_busy,
+  output logic                            walker_in_flight
 );
 
   // Tag row: per way a tag, a valid bit and the epoch stamp, then the replacement bit
@@ -57,6 +62,7 @@ module l2re_part_summary_update
   logic              m_stamp_q;
   logic [63:0]       m_tag_row_q;
   logic [127:0]      m_bitmap_row_q;
+  logic [CB_DEPTH-1:0] m_set_match_q;
 
   // Write stage registers
   logic              w_valid_q;
@@ -74,6 +80,8 @@ module l2re_part_summary_update
   logic [63:0]       row_tag;
   logic [127:0]      row_bitmap;
 
+  logic [CB_DEPTH-1:0] set_match;
+
   logic [TAG_W-1:0]  way_tag [2];
   logic [1:0]        way_valid;
   logic [1:0]        way_stamp;
@@ -86,6 +94,12 @@ module l2re_part_summary_update
   logic              displace;
   logic [1:0]        emit;
   logic              keep_any;
+  logic [TAG_W-1:0]  read_tag [2];
+  logic [CB_DEPTH-1:0] sent_match [2];
+  logic [MAP_W-1:0]  sent_map [2];
+  logic [1:0]        covered;
+  logic [1:0]        send;
+  logic [MAP_W-1:0]  send_map [2];
 
   logic [TAG_W-1:0]  new_tag [2];
   logic [1:0]        new_valid;
@@ -134,6 +148,13 @@ module l2re_part_summary_update
   assign read_tag_row = forward_to_read ? w_tag_row_q : (d_marked_q ? tag_rdata : (tag_rdata & valid_mask));
   assign read_bitmap_row = forward_to_read ? w_bitmap_row_q : bitmap_rdata;
 
+  // Find the buffer entries in the set of a walker visit, beside the SRAM read
+  always_comb begin
+    for (int i = 0; i < CB_DEPTH; i++) begin
+      set_match[i] = d_walker_q & (entry_page[i][SET_W-1:0] == d_set_q);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_valid_q <= 1'b0;
@@ -144,6 +165,7 @@ module l2re_part_summary_update
       m_stamp_q <= 1'b0;
       m_tag_row_q <= '0;
       m_bitmap_row_q <= '0;
+      m_set_match_q <= '0;
     end else begin
       m_valid_q <= d_valid_q;
       if (d_valid_q) begin
@@ -154,6 +176,7 @@ module l2re_part_summary_update
         m_stamp_q <= d_stamp_q;
         m_tag_row_q <= read_tag_row;
         m_bitmap_row_q <= read_bitmap_row;
+        m_set_match_q <= set_match;
       end
     end
   end
@@ -283,13 +306,37 @@ module l2re_part_summary_update
   assign clear_valid = m_valid_q & m_walker_q & ~keep_any & ~clear_blocked;
   assign clear_set = m_set_q;
 
+  // Find the map that the pass sent for the page of each way as read
+  // An entry whose sent flag is still set has kept its page since the pass sent it.
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      read_tag[k] = m_tag_row_q[k*WAY_W +: TAG_W];
+      sent_map[k] = '0;
+      for (int i = 0; i < CB_DEPTH; i++) begin
+        sent_match[k][i] = m_set_match_q[i] & emitted_valid[i] & (entry_page[i][PAGE_W-1:SET_W] == read_tag[k]);
+        sent_map[k] = sent_map[k] | (emitted_map[i] & {MAP_W{sent_match[k][i]}});
+      end
+    end
+  end
+
+  // Leave out of a walker record the segments that the pass sent for the same page
+  // A row forwarded from the write one ahead may hold another page in the way, so the whole way is sent
+  // then. A way with nothing left makes no record.
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      covered[k] = ~forward_to_merge & ((m_bitmap_row_q[k*MAP_W +: MAP_W] & ~sent_map[k]) == '0);
+      send[k] = emit[k] & ~covered[k];
+      send_map[k] = forward_to_merge ? way_map[k] : (way_map[k] & ~sent_map[k]);
+    end
+  end
+
   // Form the records of the merge stage
   always_comb begin
     if (m_walker_q) begin
-      record0_valid = m_valid_q & (|emit);
-      record0_page = emit[0] ? way_page[0] : way_page[1];
-      record0_map = emit[0] ? way_map[0] : way_map[1];
-      record1_valid = m_valid_q & emit[0] & emit[1];
+      record0_valid = m_valid_q & (|send);
+      record0_page = send[0] ? way_page[0] : way_page[1];
+      record0_map = send[0] ? send_map[0] : send_map[1];
+      record1_valid = m_valid_q & send[0] & send[1];
     end else begin
       record0_valid = m_valid_q & displace;
       record0_page = target ? way_page[1] : way_page[0];
@@ -297,7 +344,7 @@ module l2re_part_summary_update
       record1_valid = 1'b0;
     end
     record1_page = way_page[1];
-    record1_map = way_map[1];
+    record1_map = send_map[1];
   end
 
   assign release_count = m_valid_q ? (m_walker_q ? 2'd2 : 2'd1) : 2'd0;
