@@ -39,7 +39,10 @@ package l2re_ref_model;
     int unsigned issued_before_valid = 0;
     int dirty_pairs = 0;
     int dirty_segments = 0;
+    int repeats = 0;
     longint snapshot [longint unsigned];
+    bit dirty_at_accept [longint unsigned];
+    bit requested [longint unsigned];
   endclass
 
   class l2re_request;
@@ -128,6 +131,7 @@ package l2re_ref_model;
       foreach (dirty[key]) begin
         if (in_range(key_page(key), op, first, last)) begin
           entry.snapshot[key] = last_store[key];
+          entry.dirty_at_accept[key] = 1'b1;
           segments[key >> 2] = 1'b1;
         end
       end
@@ -190,8 +194,44 @@ package l2re_ref_model;
         end
         outstanding[index].last_request_cycle = now;
         outstanding[index].requests++;
+        for (int bank = 0; bank < 4; bank++) begin
+          if (banks[bank]) begin
+            if (outstanding[index].requested.exists(pair_key(segment, bank))) begin
+              outstanding[index].repeats++;
+            end
+            outstanding[index].requested[pair_key(segment, bank)] = 1'b1;
+          end
+        end
       end
       return entry.id;
+    endfunction
+
+    // Hold a scope release, measured alone, to its bound of D + 40 cycles and requests
+    // Every pair dirty at its acceptance must also be requested while it is outstanding.
+    function void check_scope_bound(l2re_release entry, string what);
+      int missing = 0;
+      longint span;
+      span = entry.last_request_cycle - entry.accept_cycle;
+      if (entry.requests > entry.dirty_pairs + 40) begin
+        fail($sformatf("%s: %0d requests for %0d dirty pairs, limit D + 40", what, entry.requests,
+                       entry.dirty_pairs));
+      end
+      if (entry.requests > 0 && span > entry.dirty_pairs + 40) begin
+        fail($sformatf("%s: last request %0d cycles after the release for %0d dirty pairs, limit D + 40", what,
+                       span, entry.dirty_pairs));
+      end
+      foreach (entry.dirty_at_accept[key]) begin
+        if (!entry.requested.exists(key)) begin
+          if (missing < 4) begin
+            $display("  not requested: %s", key_text(key));
+          end
+          missing++;
+        end
+      end
+      if (missing > 0) begin
+        fail($sformatf("%s: %0d of %0d pairs dirty at the release never requested", what, missing,
+                       entry.dirty_pairs));
+      end
     endfunction
 
     // Hold at most 255 credits, as the counter does

@@ -821,6 +821,9 @@ module l2re_tb;
     end
     $display("%s: %0d dirty pairs in %0d segments, %0d requests, first after %0d cycles, overhead %0d cycles",
              what, entry.dirty_pairs, entry.dirty_segments, entry.requests, first_cycles, overhead);
+    if (op == OP_SCOPE || op == OP_SCOPE_ALT) begin
+      sb.check_scope_bound(entry, what);
+    end
     wait_quiet();
   endtask
 
@@ -1633,22 +1636,19 @@ module l2re_tb;
     end
 
     $display("late review 5: a page both in the buffer and in the summary");
-    for (int segment = 0; segment < 64; segment++) begin
-      put_store(3, page_at(2304, 5), segment);
-    end
-    for (int index = 0; index < 16; index++) begin
-      put_store(3, page_at(2305, 100 + index), 1);
-    end
-    for (int segment = 0; segment < 64; segment++) begin
-      put_store(3, page_at(2304, 5), segment);
-    end
-    wait_stores();
-    wait_quiet();
+    held_twice(3, page_at(2304, 5), page_at(2305, 100), -1, 64);
+    watch_page = page_at(2304, 5);
+    watch_requests = 0;
+    watch_on = 1'b1;
     measure_release("page in one buffer and one summary", OP_SCOPE, '0, '0, first_cycles, overhead);
-
-    // Report the known weakness as its own figure against the bound of 40, without failing the run
+    watch_on = 1'b0;
     $display("FIGURE duplicate_release_overhead_cycles %0d", overhead);
-    check(overhead >= 0, "release with a page held twice issued no request");
+    check(overhead >= 0 && overhead <= 40, $sformatf("release overhead %0d cycles, limit 40", overhead));
+    check(sb.last_release.repeats == 0,
+          $sformatf("%0d segments requested twice by one release", sb.last_release.repeats));
+    check(watch_requests == 64, $sformatf("page held twice requested %0d times, expected 64", watch_requests));
+
+    $display("late review 5: the same page in one sub-bank's buffer and another's summary");
     for (int segment = 0; segment < 64; segment++) begin
       put_store(0, page_at(2306, 6), segment);
     end
@@ -1663,6 +1663,133 @@ module l2re_tb;
     measure_release("page in one sub-bank's buffer and another's summary", OP_SCOPE, '0, '0,
                     first_cycles, overhead);
     check(overhead >= 0 && overhead <= 40, $sformatf("release overhead %0d cycles, limit 40", overhead));
+
+    $display("late review 5: range releases of a page held twice, with a neighbour in either way");
+    for (int way = 0; way < 2; way++) begin
+      held_twice(2, page_at(2308 + way, 7), page_at(2310, 100 + 16 * way), 1 - way, 48);
+      watch_page = page_at(2308 + way, 7);
+      watch_requests = 0;
+      watch_on = 1'b1;
+      measure_release("range of a page held twice", OP_RANGE, page_at(2308, 0), page_at(2373, 7), first_cycles,
+                      overhead);
+      watch_on = 1'b0;
+      check(watch_requests == 64, $sformatf("page held twice requested %0d times by a range, expected 64",
+                                            watch_requests));
+    end
+
+    $display("late review 5: a migration frees the entry of a page held twice and sends both copies");
+    held_twice(2, page_at(2311, 9), page_at(2312, 100), -1, 48);
+    watch_page = page_at(2311, 9);
+    watch_requests = 0;
+    watch_on = 1'b1;
+    measure_release("migration of a page held twice", OP_MIGRATE, page_at(2311, 9), page_at(2311, 9), first_cycles,
+                    overhead);
+    watch_on = 1'b0;
+    check(watch_requests == 112, $sformatf("migrated page requested %0d times, expected 48 + 64", watch_requests));
+
+    $display("late review 5: stores to a page that the pass has sent, while the walker is below its set");
+    for (int moved = 0; moved < 2; moved++) begin
+      scenario_sent_page_stores(1, moved);
+    end
+
+    $display("late review 5: a range walk takes a row forwarded from a fill that displaced its sent page");
+    scenario_sent_page_forwarded();
+  endtask
+
+  // Hold a page's 64 segments in the summary and its first segments again in the coalescing buffer
+  // A neighbour in the same set takes summary way 0 (stored first) or way 1 (stored after the page).
+  task automatic held_twice(int bank, logic [PAGE_W-1:0] page, logic [PAGE_W-1:0] filler, int neighbour_way,
+                            int again);
+    logic [PAGE_W-1:0] neighbour;
+    neighbour = page + PAGE_W'(SETS * 64);
+    if (neighbour_way == 0) begin
+      put_store(bank, neighbour, 33);
+    end
+    for (int segment = 0; segment < 64; segment++) begin
+      put_store(bank, page, segment);
+    end
+    if (neighbour_way == 1) begin
+      put_store(bank, neighbour, 33);
+    end
+    for (int index = 0; index < 16; index++) begin
+      put_store(bank, filler + PAGE_W'(index), 1);
+    end
+    for (int segment = 0; segment < again; segment++) begin
+      put_store(bank, page, segment);
+    end
+    wait_stores();
+    wait_quiet();
+  endtask
+
+  // Store to a sent page during the walk, and optionally reallocate every buffer entry to pages whose summary
+  // ways the walker has not read yet, which also pushes the sent page into the summary before the walker
+  // reads its set. The next release follows at once and must cover the new store.
+  task automatic scenario_sent_page_stores(int bank, bit moved);
+    logic [PAGE_W-1:0] page;
+    longint accepted;
+    string how;
+    page = page_at(2320 + moved, 250);
+    for (int set = 0; set < 200; set++) begin
+      put_store(bank, page_at(2322 + moved, set), set % 64);
+    end
+    held_twice(bank, page, page_at(2324 + moved, 210), 1, 64);
+    watch_page = page;
+    watch_requests = 0;
+    watch_on = 1'b1;
+    send_release(OP_SCOPE, '0, '0, accepted);
+    wait_cycle(accepted + 40);
+    put_store(bank, page, 5);
+    if (moved) begin
+      for (int index = 0; index < 16; index++) begin
+        put_store(bank, page_at(2322 + moved, 184 + index), 2);
+      end
+    end
+    wait_stores();
+    put_release(OP_SCOPE);
+    wait_completions();
+    watch_on = 1'b0;
+    how = moved ? "reallocated" : "kept";
+    $display("  entry %s during the walk: page requested %0d times", how, watch_requests);
+    check(watch_requests == (moved ? 128 : 65),
+          $sformatf("page requested %0d times, expected %0d", watch_requests, moved ? 128 : 65));
+    clean_release();
+  endtask
+
+  // Let a victim displace a sent page from its set one cycle before a range walker reads that set
+  // The walker then takes the row forwarded from the fill, which holds another page of the range.
+  task automatic scenario_sent_page_forwarded();
+    logic [PAGE_W-1:0] sent;
+    logic [PAGE_W-1:0] other;
+    logic [PAGE_W-1:0] outside;
+    longint accepted;
+    sent = page_at(2340, 40);
+    other = page_at(2341, 40);
+    outside = page_at(2350, 40);
+    for (int delay = 0; delay < 24; delay++) begin
+      restart(1'b0);
+      for (int set = 0; set < 24; set++) begin
+        put_store(0, page_at(2351, set), 1);
+      end
+      push_page(0, sent, 0);
+      push_page(0, outside, 0);
+      put_store(0, other, 9);
+      for (int segment = 0; segment < 64; segment++) begin
+        put_store(0, sent, segment);
+      end
+      for (int index = 0; index < 14; index++) begin
+        put_store(0, page_at(2340, 100 + index), 1);
+      end
+      wait_stores();
+      wait_quiet();
+      send_release(OP_RANGE, page_at(2340, 0), page_at(2341, 255), accepted);
+      wait_cycle(accepted + 28);
+      put_store(0, other, 9);
+      wait_cycle(accepted + 30 + delay);
+      put_store(0, page_at(2352, 60), 1);
+      wait_stores();
+      wait_completions();
+      clean_release();
+    end
   endtask
 
   // Pages of the protocol model scenarios
