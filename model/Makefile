@@ -70,6 +70,7 @@ counterexamples: tool
 	$(call check,pipeline_pass_clears_all,$(PIPELINE),$(NO_LIVENESS); s/^  CLEAR_ONLY_EMITTED : true;/  CLEAR_ONLY_EMITTED : false;/,dirty bit lost)
 	$(call check,pipeline_waiting_store_merges,$(PIPELINE),$(NO_LIVENESS); s/^  HOLD_WAITING_STORES : true;/  HOLD_WAITING_STORES : false;/,walk ended without)
 	$(call check,pipeline_walker_write_after_update,$(PIPELINE),$(NO_LIVENESS); s/^  DROP_OLDER_WRITE : true;/  DROP_OLDER_WRITE : false;/; s/^  RECORD_STALLS : false;/  RECORD_STALLS : true;/,dirty bit lost)
+	$(call check,pipeline_sent_kept_on_allocate,$(PIPELINE),$(NO_LIVENESS); s/^  SENT_CLEARED_ON_ALLOCATE : true;/  SENT_CLEARED_ON_ALLOCATE : false;/,walk ended without)
 	$(call check,pipeline_merges_held_for_walk,$(PIPELINE),$(PIPELINE_CUT); s/if !passing & victim_count > 0 & !update2.valid then/if !walking \& victim_count > 0 \& !update2.valid then/; s/& !searching & !walker2.valid/\& !searching \& victim_count = 0 \& !walker2.valid/,deadlock)
 
 clean:

@@ -35,6 +35,9 @@ const
   -- the port. False: the older walker row is written after the update.
   DROP_OLDER_WRITE : true;
 
+  -- An entry forgets what the pass sent when it is reallocated.
+  SENT_CLEARED_ON_ALLOCATE : true;
+
 type
   set_t : 0..SETS-1;
   tag_t : 0..TAGS-1;
@@ -84,6 +87,7 @@ type
     valid : boolean;
     set : set_t;
     stale : boolean;
+    changed : boolean;
     row : row_t;
   end;
 
@@ -97,6 +101,8 @@ var
 
   -- coalescing buffer and victim buffer
   buffer : array [cb_t] of entry_t;
+  sent : array [cb_t] of boolean;
+  sent_covers : array [cb_t] of boolean;
   victim : cb_t;
   victims : array [vb_t] of entry_t;
   victim_count : vb_count_t;
@@ -229,7 +235,26 @@ begin
   end;
   if walker2.valid & walker2.set = s then
     walker2.stale := true;
+    walker2.changed := true;
   end;
+end;
+
+-- Buffer entry whose bit the pass of this walk has sent for page p
+function sent_entry(p : page_t) : 0..CB_DEPTH;
+begin
+  for b : cb_t do
+    if sent[b] & buffer[b].page = p then
+      return b;
+    end;
+  end;
+  return CB_DEPTH;
+end;
+
+-- Forget what the pass sent from entry b
+procedure clear_sent(b : cb_t);
+begin
+  sent[b] := false;
+  undefine sent_covers[b];
 end;
 
 -- Dirty bit of the followed store is somewhere
@@ -385,6 +410,7 @@ ruleset store : 0..PAGES; follow : boolean; command : 0..2*PAGES+1; stall : bool
   var merged : 0..CB_DEPTH;
   var merge_map : map_t;
   var emitted_entry : 0..CB_DEPTH;
+  var b_sent : 0..CB_DEPTH;
   var keep : boolean;
   var walker_clears : boolean;
   var cleared_set : set_t;
@@ -477,7 +503,15 @@ ruleset store : 0..PAGES; follow : boolean; command : 0..2*PAGES+1; stall : bool
         if r[w].valid then
           if (op = SCOPE ? r[w].stamp != epoch
                          : in_window(page_of(walker2.set, r[w].tag))) then
-            emit(r[w].map);
+            b_sent := sent_entry(page_of(walker2.set, r[w].tag));
+            if !walker2.changed & b_sent < CB_DEPTH then
+              -- The pass record covers the followed bit only if it came after the store.
+              if r[w].map = WATCHED & sent_covers[b_sent] then
+                emit(WATCHED);
+              end;
+            else
+              emit(r[w].map);
+            end;
             clear_way(r[w]);
           end;
         end;
@@ -514,6 +548,7 @@ ruleset store : 0..PAGES; follow : boolean; command : 0..2*PAGES+1; stall : bool
         walker2.valid := true;
         walker2.set := s;
         walker2.stale := pending[s] > 0;
+        walker2.changed := false;
         walker2.row := read_row(s);
         if pending[s] = 0 then
           port_busy := true;
@@ -594,6 +629,9 @@ ruleset store : 0..PAGES; follow : boolean; command : 0..2*PAGES+1; stall : bool
           buffer[b].valid := true;
           buffer[b].page := input[0].page;
           buffer[b].map := input[0].map;
+          if SENT_CLEARED_ON_ALLOCATE then
+            clear_sent(b);
+          end;
           pop_input();
         end;
       end;
@@ -604,8 +642,11 @@ ruleset store : 0..PAGES; follow : boolean; command : 0..2*PAGES+1; stall : bool
     if walking & passing & !stall then
       k := next_pass(pass);
       if is_buffer(k) then
-        emit(buffer[k - buffer_start()].map);
-        emitted_entry := k - buffer_start();
+        b := k - buffer_start();
+        sent[b] := true;
+        sent_covers[b] := watch != IDLE & watched_page = buffer[b].page;
+        emit(buffer[b].map);
+        emitted_entry := b;
         pass := k + 1;
       elsif is_victim(k) then
         emit(victims[k - victim_start()].map);
@@ -627,6 +668,7 @@ ruleset store : 0..PAGES; follow : boolean; command : 0..2*PAGES+1; stall : bool
         keep := e = merged & (FREE_WITHOUT_MERGE | op != MIGRATE);
         if op = MIGRATE & !keep then
           clear_entry(buffer[e]);
+          clear_sent(e);
         elsif e = merged & CLEAR_ONLY_EMITTED then
           buffer[e].map := merge_map;
         else
@@ -653,6 +695,11 @@ ruleset store : 0..PAGES; follow : boolean; command : 0..2*PAGES+1; stall : bool
       undefine pass;
       undefine search_from;
       covered := 0;
+
+      -- Nothing reads the sent flags until the next walk clears them.
+      for e : cb_t do
+        clear_sent(e);
+      end;
     end;
 
     -- Start a walk
@@ -671,6 +718,9 @@ ruleset store : 0..PAGES; follow : boolean; command : 0..2*PAGES+1; stall : bool
       end;
       passing := true;
       pass := 0;
+      for e : cb_t do
+        clear_sent(e);
+      end;
       if PASS_BOTH_REGISTERS | input_count = 0 then
         covered := input_count;
       else
@@ -729,6 +779,7 @@ begin
   input_count := 0;
   for b : cb_t do
     clear_entry(buffer[b]);
+    clear_sent(b);
   end;
   victim := 0;
   for v : vb_t do
