@@ -70,8 +70,8 @@ module l2re_part
   logic [CB_DEPTH-1:0]             buffer_pending;
   logic [CB_DEPTH-1:0][PAGE_W-1:0] buffer_page;
   logic [CB_DEPTH-1:0][MAP_W-1:0]  buffer_map;
-  logic [CB_DEPTH-1:0]             emitted_valid;
-  logic [CB_DEPTH-1:0][MAP_W-1:0]  emitted_map;
+  logic [CB_DEPTH-1:0]             buffer_emitted;
+  logic [CB_DEPTH-1:0][MAP_W-1:0]  buffer_emitted_map;
   logic                            allocation;
   logic [4:0]                      entries_valid;
 
@@ -86,6 +86,7 @@ module l2re_part
   logic [1:0]             victim_pending;
   logic [1:0][PAGE_W-1:0] victim_page;
   logic [1:0][MAP_W-1:0]  victim_map;
+  logic [1:0]             victim_emitted;
 
   // First pass
   logic                emit_head;
@@ -259,8 +260,8 @@ module l2re_part
     .pending       (buffer_pending),
     .entry_page    (buffer_page),
     .entry_map     (buffer_map),
-    .emitted_valid (emitted_valid),
-    .emitted_map   (emitted_map),
+    .emitted_valid (buffer_emitted),
+    .emitted_map   (buffer_emitted_map),
     .victim_room   (victim_room),
     .victim_push   (victim_push),
     .victim_page   (victim_push_page),
@@ -271,25 +272,26 @@ module l2re_part
 
   // Victim buffer
   l2re_part_victim_buffer u_victim (
-    .clk        (clk),
-    .rst_n      (reset_n),
-    .scan_en    (scan_en),
-    .push       (victim_push),
-    .push_page  (victim_push_page),
-    .push_map   (victim_push_map),
-    .room       (victim_room),
-    .pop        (update_grant),
-    .head_valid (victim_head_valid),
-    .head_page  (victim_head_page),
-    .head_map   (victim_head_map),
-    .pass_start (walk_start_q),
-    .pass_scope (walk_scope),
-    .pass_first (walk_first_q),
-    .pass_last  (walk_last_q),
-    .emit       (emit_victim),
-    .pending    (victim_pending),
-    .slot_page  (victim_page),
-    .slot_map   (victim_map)
+    .clk           (clk),
+    .rst_n         (reset_n),
+    .scan_en       (scan_en),
+    .push          (victim_push),
+    .push_page     (victim_push_page),
+    .push_map      (victim_push_map),
+    .room          (victim_room),
+    .pop           (update_grant),
+    .head_valid    (victim_head_valid),
+    .head_page     (victim_head_page),
+    .head_map      (victim_head_map),
+    .pass_start    (walk_start_q),
+    .pass_scope    (walk_scope),
+    .pass_first    (walk_first_q),
+    .pass_last     (walk_last_q),
+    .emit          (emit_victim),
+    .pending       (victim_pending),
+    .emitted_valid (victim_emitted),
+    .slot_page     (victim_page),
+    .slot_map      (victim_map)
   );
 
   // First pass of a release
@@ -403,7 +405,7 @@ module l2re_part
 
   // Summary update and walker visits
   l2re_part_summary_update #(
-    .CB_DEPTH (CB_DEPTH)
+    .SENT_SOURCES (CB_DEPTH + 2)
   ) u_summary (
     .clk              (clk),
     .rst_n            (reset_n),
@@ -420,9 +422,9 @@ module l2re_part
     .walk_first       (walk_first_q),
     .walk_last        (walk_last_q),
     .epoch            (epoch_q),
-    .entry_page       (buffer_page),
-    .emitted_valid    (emitted_valid),
-    .emitted_map      (emitted_map),
+    .sent_page        ({victim_page, buffer_page}),
+    .sent_valid       ({victim_emitted, buffer_emitted}),
+    .sent_map         ({victim_map, buffer_emitted_map}),
     .write_valid      (write_valid),
     .write_set        (write_set),
     .write_tag_row    (write_tag_row),

@@ -2,42 +2,42 @@
 module l2re_part_summary_update
   import l2re_pkg::*;
 #(
-  parameter int CB_DEPTH = 16
+  parameter int SENT_SOURCES = 18
 ) (
-  input  logic                            clk,
-  input  logic                            rst_n,
-  input  logic                            issue_valid,
-  input  logic                            issue_walker,
-  input  logic [SET_W-1:0]                issue_set,
-  input  logic [TAG_W-1:0]                issue_tag,
-  input  logic [MAP_W-1:0]                issue_map,
-  input  logic                            issue_stamp,
-  input  logic                            issue_marked,
-  input  logic [63:0]                     tag_rdata,
-  input  logic [127:0]                    bitmap_rdata,
-  input  logic                            walk_scope,
-  input  logic [PAGE_W-1:0]               walk_first,
-  input  logic [PAGE_W-1:0]               walk_last,
-  input  logic                            epoch,
-  input  logic [CB_DEPTH-1:0][PAGE_W-1:0] entry_page,
-  input  logic [CB_DEPTH-1:0]             emitted_valid,
-  input  logic [CB_DEPTH-1:0][MAP_W-1:0]  emitted_map,
-  output logic                            write_valid,
-  output logic [SET_W-1:0]                write_set,
-  output logic [63:0]                     write_tag_row,
-  output logic [127:0]                    write_bitmap_row,
-  output logic                            clear_valid,
-  output logic [SET_W-1:0]                clear_set,
-  output logic                            record0_valid,
-  output logic [PAGE_W-1:0]               record0_page,
-  output logic [MAP_W-1:0]                record0_map,
-  output logic                            record1_valid,
-  output logic [PAGE_W-1:0]               record1_page,
-  output logic [MAP_W-1:0]                record1_map,
-  output logic [1:0]                      release_count,
-  output logic                            early_flush,
-  output logic                            merge_busy,
-  output logic                            walker_in_flight
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                issue_valid,
+  input  logic                                issue_walker,
+  input  logic [SET_W-1:0]                    issue_set,
+  input  logic [TAG_W-1:0]                    issue_tag,
+  input  logic [MAP_W-1:0]                    issue_map,
+  input  logic                                issue_stamp,
+  input  logic                                issue_marked,
+  input  logic [63:0]                         tag_rdata,
+  input  logic [127:0]                        bitmap_rdata,
+  input  logic                                walk_scope,
+  input  logic [PAGE_W-1:0]                   walk_first,
+  input  logic [PAGE_W-1:0]                   walk_last,
+  input  logic                                epoch,
+  input  logic [SENT_SOURCES-1:0][PAGE_W-1:0] sent_page,
+  input  logic [SENT_SOURCES-1:0]             sent_valid,
+  input  logic [SENT_SOURCES-1:0][MAP_W-1:0]  sent_map,
+  output logic                                write_valid,
+  output logic [SET_W-1:0]                    write_set,
+  output logic [63:0]                         write_tag_row,
+  output logic [127:0]                        write_bitmap_row,
+  output logic                                clear_valid,
+  output logic [SET_W-1:0]                    clear_set,
+  output logic                                record0_valid,
+  output logic [PAGE_W-1:0]                   record0_page,
+  output logic [MAP_W-1:0]                    record0_map,
+  output logic                                record1_valid,
+  output logic [PAGE_W-1:0]                   record1_page,
+  output logic [MAP_W-1:0]                    record1_map,
+  output logic [1:0]                          release_count,
+  output logic                                early_flush,
+  output logic                                merge_busy,
+  output logic                                walker_in_flight
 );
 
   // Tag row: per way a tag, a valid bit and the epoch stamp, then the replacement bit
@@ -62,7 +62,7 @@ module l2re_part_summary_update
   logic              m_stamp_q;
   logic [63:0]       m_tag_row_q;
   logic [127:0]      m_bitmap_row_q;
-  logic [CB_DEPTH-1:0] m_set_match_q;
+  logic [SENT_SOURCES-1:0] m_set_match_q;
 
   // Write stage registers
   logic              w_valid_q;
@@ -80,7 +80,7 @@ module l2re_part_summary_update
   logic [63:0]       row_tag;
   logic [127:0]      row_bitmap;
 
-  logic [CB_DEPTH-1:0] set_match;
+  logic [SENT_SOURCES-1:0] set_match;
 
   logic [TAG_W-1:0]  way_tag [2];
   logic [1:0]        way_valid;
@@ -95,8 +95,8 @@ module l2re_part_summary_update
   logic [1:0]        emit;
   logic              keep_any;
   logic [TAG_W-1:0]  read_tag [2];
-  logic [CB_DEPTH-1:0] sent_match [2];
-  logic [MAP_W-1:0]  sent_map [2];
+  logic [SENT_SOURCES-1:0] sent_match [2];
+  logic [MAP_W-1:0]  way_sent [2];
   logic [1:0]        covered;
   logic [1:0]        send;
   logic [MAP_W-1:0]  send_map [2];
@@ -148,10 +148,10 @@ module l2re_part_summary_update
   assign read_tag_row = forward_to_read ? w_tag_row_q : (d_marked_q ? tag_rdata : (tag_rdata & valid_mask));
   assign read_bitmap_row = forward_to_read ? w_bitmap_row_q : bitmap_rdata;
 
-  // Find the buffer entries in the set of a walker visit, beside the SRAM read
+  // Find the sent pages in the set of a walker visit, beside the SRAM read
   always_comb begin
-    for (int i = 0; i < CB_DEPTH; i++) begin
-      set_match[i] = d_walker_q & (entry_page[i][SET_W-1:0] == d_set_q);
+    for (int i = 0; i < SENT_SOURCES; i++) begin
+      set_match[i] = d_walker_q & (sent_page[i][SET_W-1:0] == d_set_q);
     end
   end
 
@@ -307,14 +307,14 @@ module l2re_part_summary_update
   assign clear_set = m_set_q;
 
   // Find the map that the pass sent for the page of each way as read
-  // An entry whose sent flag is still set has kept its page since the pass sent it.
+  // A source whose sent flag is still set has kept its page and map since the pass sent them.
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       read_tag[k] = m_tag_row_q[k*WAY_W +: TAG_W];
-      sent_map[k] = '0;
-      for (int i = 0; i < CB_DEPTH; i++) begin
-        sent_match[k][i] = m_set_match_q[i] & emitted_valid[i] & (entry_page[i][PAGE_W-1:SET_W] == read_tag[k]);
-        sent_map[k] = sent_map[k] | (emitted_map[i] & {MAP_W{sent_match[k][i]}});
+      way_sent[k] = '0;
+      for (int i = 0; i < SENT_SOURCES; i++) begin
+        sent_match[k][i] = m_set_match_q[i] & sent_valid[i] & (sent_page[i][PAGE_W-1:SET_W] == read_tag[k]);
+        way_sent[k] = way_sent[k] | (sent_map[i] & {MAP_W{sent_match[k][i]}});
       end
     end
   end
@@ -324,9 +324,9 @@ module l2re_part_summary_update
   // then. A way with nothing left makes no record.
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      covered[k] = ~forward_to_merge & ((m_bitmap_row_q[k*MAP_W +: MAP_W] & ~sent_map[k]) == '0);
+      covered[k] = ~forward_to_merge & ((m_bitmap_row_q[k*MAP_W +: MAP_W] & ~way_sent[k]) == '0);
       send[k] = emit[k] & ~covered[k];
-      send_map[k] = forward_to_merge ? way_map[k] : (way_map[k] & ~sent_map[k]);
+      send_map[k] = forward_to_merge ? way_map[k] : (way_map[k] & ~way_sent[k]);
     end
   end
 

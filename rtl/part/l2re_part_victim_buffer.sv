@@ -19,12 +19,14 @@ module l2re_part_victim_buffer
   input  logic [PAGE_W-1:0]        pass_last,
   input  logic [1:0]               emit,
   output logic [1:0]               pending,
+  output logic [1:0]               emitted_valid,
   output logic [1:0][PAGE_W-1:0]   slot_page,
   output logic [1:0][MAP_W-1:0]    slot_map
 );
 
   logic [1:0] slot_valid_q;
   logic [1:0] pending_q;
+  logic [1:0] emitted_valid_q;
   logic [1:0] push_select;
   logic [1:0] pop_select;
   logic [1:0] in_range;
@@ -32,6 +34,7 @@ module l2re_part_victim_buffer
 
   assign room = ~(slot_valid_q[0] & slot_valid_q[1]);
   assign pending = pending_q;
+  assign emitted_valid = emitted_valid_q;
 
   // Push into the lowest free slot, pop the lowest full one
   assign push_select[0] = push & ~slot_valid_q[0];
@@ -50,12 +53,14 @@ module l2re_part_victim_buffer
     end
   end
 
-  // Update valid and pending flags
-  // An emitted victim is freed, because its bits now leave as a record.
+  // Update valid, pending and emitted flags
+  // An emitted victim is freed, because its bits now leave as a record. Its page and map stay in the slot
+  // until the next push, and any push clears both emitted flags, since a new victim may be of the same page.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid_q <= '0;
       pending_q <= '0;
+      emitted_valid_q <= '0;
     end else begin
       for (int k = 0; k < 2; k++) begin
         slot_valid_q[k] <= push_select[k] | (slot_valid_q[k] & ~pop_select[k] & ~emit[k]);
@@ -63,6 +68,11 @@ module l2re_part_victim_buffer
           pending_q[k] <= slot_valid_q[k] & in_range[k];
         end else if (emit[k]) begin
           pending_q[k] <= 1'b0;
+        end
+        if (pass_start || push) begin
+          emitted_valid_q[k] <= 1'b0;
+        end else if (emit[k]) begin
+          emitted_valid_q[k] <= 1'b1;
         end
       end
     end
