@@ -1694,6 +1694,9 @@ module l2re_tb;
 
     $display("late review 5: a range walk takes a row forwarded from a fill that displaced its sent page");
     scenario_sent_page_forwarded();
+
+    $display("late review 5: a page held twice leaves the buffer again while a walk slows the summary updates");
+    scenario_victim_held_twice();
   endtask
 
   // Hold a page's 64 segments in the summary and its first segments again in the coalescing buffer
@@ -1753,6 +1756,46 @@ module l2re_tb;
     check(watch_requests == (moved ? 128 : 65),
           $sformatf("page requested %0d times, expected %0d", watch_requests, moved ? 128 : 65));
     clean_release();
+  endtask
+
+  // Fill a page into the summary during a long walk, store it again and displace it again, then release
+  // The walker's reads slow the summary updates, so the page's victim can still wait in the victim buffer
+  // when the next walk starts.
+  task automatic scenario_victim_held_twice();
+    logic [PAGE_W-1:0] page;
+    for (int round = 6; round < 14; round++) begin
+      page = page_at(2400 + round, 250);
+      for (int set = 0; set < 200; set++) begin
+        put_store(3, page_at(2420 + round, set), 3);
+      end
+      wait_stores();
+      wait_quiet();
+      put_release(OP_SCOPE);
+      wait_accepted();
+      tick(4 * round);
+      for (int segment = 0; segment < 64; segment++) begin
+        put_store(3, page, segment);
+      end
+      for (int index = 0; index < 16; index++) begin
+        put_store(3, page_at(2440 + round, 210 + index), 2);
+      end
+      for (int segment = 0; segment < 64; segment++) begin
+        put_store(3, page, segment);
+      end
+      for (int index = 0; index < 16; index++) begin
+        put_store(3, page_at(2460 + round, 230 + index), 2);
+      end
+      wait_stores();
+      watch_page = page;
+      watch_requests = 0;
+      watch_on = 1'b1;
+      put_release(OP_SCOPE);
+      wait_completions();
+      watch_on = 1'b0;
+      $display("  stores from %0d cycles into the first walk: page requested %0d times", 4 * round, watch_requests);
+      check(watch_requests == 64, $sformatf("page displaced again requested %0d times, expected 64", watch_requests));
+      clean_release();
+    end
   endtask
 
   // Let a victim displace a sent page from its set one cycle before a range walker reads that set
