@@ -106,6 +106,8 @@ var
   victim : cb_t;
   victims : array [vb_t] of entry_t;
   victim_count : vb_count_t;
+  victim_sent : array [page_t] of boolean;
+  victim_sent_covers : array [page_t] of boolean;
 
   -- summary
   row : array [set_t] of row_t;
@@ -255,6 +257,15 @@ procedure clear_sent(b : cb_t);
 begin
   sent[b] := false;
   undefine sent_covers[b];
+end;
+
+-- Forget what the pass sent from the victim buffer
+procedure clear_victim_sent();
+begin
+  for p : page_t do
+    victim_sent[p] := false;
+    undefine victim_sent_covers[p];
+  end;
 end;
 
 -- Dirty bit of the followed store is somewhere
@@ -411,6 +422,8 @@ ruleset store : 0..PAGES; follow : boolean; command : 0..2*PAGES+1; stall : bool
   var merge_map : map_t;
   var emitted_entry : 0..CB_DEPTH;
   var b_sent : 0..CB_DEPTH;
+  var p_sent : boolean;
+  var p : page_t;
   var keep : boolean;
   var walker_clears : boolean;
   var cleared_set : set_t;
@@ -504,9 +517,12 @@ ruleset store : 0..PAGES; follow : boolean; command : 0..2*PAGES+1; stall : bool
           if (op = SCOPE ? r[w].stamp != epoch
                          : in_window(page_of(walker2.set, r[w].tag))) then
             b_sent := sent_entry(page_of(walker2.set, r[w].tag));
-            if !walker2.changed & b_sent < CB_DEPTH then
+            p_sent := victim_sent[page_of(walker2.set, r[w].tag)];
+            if !walker2.changed & (b_sent < CB_DEPTH | p_sent) then
               -- The pass record covers the followed bit only if it came after the store.
-              if r[w].map = WATCHED & sent_covers[b_sent] then
+              if r[w].map = WATCHED
+                 & ((b_sent < CB_DEPTH & sent_covers[b_sent])
+                    | (p_sent & victim_sent_covers[page_of(walker2.set, r[w].tag)])) then
                 emit(WATCHED);
               end;
             else
@@ -620,6 +636,7 @@ ruleset store : 0..PAGES; follow : boolean; command : 0..2*PAGES+1; stall : bool
             victims[victim_count] := buffer[b];
             victim_count := victim_count + 1;
             found := true;
+            clear_victim_sent();
           end;
           if found then
             victim := (victim + 1) % CB_DEPTH;
@@ -649,6 +666,10 @@ ruleset store : 0..PAGES; follow : boolean; command : 0..2*PAGES+1; stall : bool
         emitted_entry := b;
         pass := k + 1;
       elsif is_victim(k) then
+        p := victims[k - victim_start()].page;
+        victim_sent_covers[p] := (victim_sent[p] & victim_sent_covers[p])
+                                 | (watch != IDLE & watched_page = p);
+        victim_sent[p] := true;
         emit(victims[k - victim_start()].map);
         pop_victim(k - victim_start());
         pass := k;
@@ -700,6 +721,7 @@ ruleset store : 0..PAGES; follow : boolean; command : 0..2*PAGES+1; stall : bool
       for e : cb_t do
         clear_sent(e);
       end;
+      clear_victim_sent();
     end;
 
     -- Start a walk
@@ -721,6 +743,7 @@ ruleset store : 0..PAGES; follow : boolean; command : 0..2*PAGES+1; stall : bool
       for e : cb_t do
         clear_sent(e);
       end;
+      clear_victim_sent();
       if PASS_BOTH_REGISTERS | input_count = 0 then
         covered := input_count;
       else
@@ -782,6 +805,7 @@ begin
     clear_sent(b);
   end;
   victim := 0;
+  clear_victim_sent();
   for v : vb_t do
     clear_entry(victims[v]);
   end;
