@@ -157,11 +157,11 @@ which makes it the first path to watch in revision B0.
 Second review
 =============
 
-A second reading of the plan and the requirements gave five more cases. Cases
-1 to 4 are fixed in the RTL. Each is covered by a directed test in
-``test=late_review``, by its protocol model scenario in
-``test=counterexample``, and by the model run named in the table, which takes
-the fix out and must then fail.
+A second reading of the plan and the requirements gave five more cases, all
+fixed in the RTL. Each is covered by a directed test in ``test=late_review``
+and by the model run named in the table, which takes the fix out and must then
+fail. Cases 1 to 4 are also replayed as protocol model scenarios in
+``test=counterexample``.
 
 .. list-table::
    :header-rows: 1
@@ -230,14 +230,20 @@ the fix out and must then fail.
        sub-bank's buffer and another's summary can also be requested twice.
        Tests on fresh pages pass.
      - serious
-     - None in this revision. Joining the records needs the first pass and
-       the walk to run together in set and tag order, or a merge that holds a
-       page until every partition has passed it. Every covered segment is
-       still requested, so release ordering holds, and only the D + 40 bound
-       is broken.
-     - open, a known miss of the 40-cycle bound. ``test=late_review``
-       measures it as ``duplicate_release_overhead_cycles``, about 75 cycles
-       against 40.
+     - Each buffer entry keeps the map that the first pass sent from it, and
+       a flag that holds until the next walk starts or the entry is freed or
+       reallocated. Victim-buffer entries keep theirs until the next push. A
+       walker record leaves out what the pass sent for the same page, and a
+       way with nothing left makes no record. A row forwarded from the write
+       one cycle ahead is sent whole. In the case above the walker sends only
+       the displaced page, so 80 requests leave. A page of two sub-banks is
+       requested once for each, as D counts it.
+     - fixed in the RTL. ``test=late_review`` holds the release to D + 40
+       cycles and requests, checks that every dirty pair is requested once
+       (``duplicate_release_overhead_cycles`` 10, was 74), and covers stores
+       to a sent page during the walk, its reallocation, a second release at
+       once, range, migration, a forwarded row and a page that waits in the
+       victim buffer. Model run ``pipeline_sent_kept_on_allocate``.
 
 Protocol models
 ===============

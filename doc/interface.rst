@@ -228,9 +228,9 @@ issued between the store and the release. A segment dirty in three sub-banks
 counts three times, even when one request names all three. Stores to one
 segment of one sub-bank count once.
 
-A page held in the coalescing buffer and in the summary of one partition when
-the walk starts is requested twice and can exceed the D + 40 bound by the
-number of its segments held in both. This is a known miss of this revision.
+The bound also holds for a page that was stored, pushed out of the sub-bank's
+coalescing buffer by newer pages and stored again before the release. The
+release requests each of its dirty segments once.
 
 Writeback link
 --------------

@@ -214,7 +214,31 @@ cycle after the edge at which the partition captures ``cmd_valid``.
    migration ignore the stamps and emit every valid way in range. Every
    emitted way is invalidated. Because every scope walk clears every way
    stamped before it, one stamp bit cannot alias.
-8. After the walk's last record the partition sends exactly one marker.
+8. The record of an emitted way leaves out the segments that the first pass
+   of the same walk sent for the way's page from a coalescing-buffer entry or
+   a victim-buffer entry, and a way with nothing left makes no record. The way
+   is still invalidated, and the row write and the set-dirty vector are the
+   same as for a way that is sent. If the row was forwarded from a write one
+   cycle ahead (see Summary pipeline), the way is sent whole.
+9. After the walk's last record the partition sends exactly one marker.
+
+For point 8 each coalescing-buffer entry keeps a copy of the map that the pass
+sent from it, and a sent flag. The flag is set when the pass emits the entry,
+and cleared when the next walk starts, when a migration frees the entry, and
+when the entry is reallocated. Each victim-buffer entry has a sent flag too.
+Its page and map stay in the freed entry until the next push, and every push
+clears both flags. A set flag therefore means that the page and map are those
+that the pass sent in this walk, and every segment left out was requested
+after the release was accepted. A store that merges into a buffer entry after
+its emission sets a bit of the entry's map, not of the copy, so it stays for
+the next release. A way can gain bits during the walk only from a victim of
+its page. The pass has emitted and freed every victim in range, so only the
+buffer entry of the page can make a new one, and that reallocates the entry
+and pushes a victim, which clears the flags first. The set of each sent page
+is compared with the visited set in the register stage, beside the SRAM read,
+and the tags with the registered row in the merge stage, so no logic waits on
+the SRAM output. A row forwarded into the merge stage may hold another page in
+the way than the row that was compared, which is why it is sent whole.
 
 The set window is taken from the first and the last page of the command.
 
@@ -382,11 +406,13 @@ The pipeline model is one partition cycle by cycle, one rule per clock. The
 inputs of a cycle are a store and its page, a walk command (scope, or a range
 or migration of one page) and whether the store is the followed one. It holds
 both store input registers with the registered ``st_ready``, the coalescing
-buffer and its round-robin pointer, the victim buffer, the summary rows with
-tags and stamps, the set-dirty vector, the epoch bit, the summary pipeline with
-its forwarding, and the walker. The followed store carries a flag in whichever
-map holds its bit. The model reports an error when that bit is held nowhere
-and was never sent, when a walk sends its marker without a bit that was
+buffer with its round-robin pointer and the sent flag of each entry, the victim
+buffer with the pages that the pass sent from it, the summary rows with tags
+and stamps, the set-dirty vector, the epoch bit, the summary pipeline with its
+forwarding, and the walker. The followed store carries a flag in whichever map
+holds its bit. A way that the walker leaves out because the pass sent its page
+counts as sent only if the pass sent it after the followed store was accepted.
+The model reports an error when that bit is held nowhere and was never sent, when a walk sends its marker without a bit that was
 accepted before the walk began and is in range, on deadlock, and when some
 state has no path to the end of the walk.
 
@@ -421,16 +447,17 @@ These figures come from one run with four threads.
 ================================  ===========  ========  ======
 run                               states       time (s)  result
 ================================  ===========  ========  ======
-``release_messages``              10,884,528   59        pass
-``release_messages_liveness``     689,232      11        pass
-``partition_pipeline``            7,249,565    130       pass
-``partition_pipeline_liveness``   1,188,181    82        pass
+``release_messages``              10,884,528   42        pass
+``release_messages_liveness``     689,232      9         pass
+``partition_pipeline``            8,480,017    121       pass
+``partition_pipeline_liveness``   1,284,337    65        pass
 ================================  ===========  ========  ======
 
 Each fix that the models check is also taken out once, and the run must then
 fail with the error that the fix prevents. The whole target, these
 counterexample runs included, takes about 12 minutes. Each counterexample is
-replayed at the ports by the bench run ``test=counterexample``.
+replayed at the ports by the bench run ``test=counterexample``, and the one of
+the sent flag by ``test=late_review``.
 
 What the models leave out
 -------------------------
@@ -453,6 +480,13 @@ What the models leave out
 * In the pipeline model an emitted waiting store retires without allocating.
   In the design it is then merged or allocated as usual, which sets its bit
   once more and can only add a request.
+* With one segment per page the copy of the map that the pass sent is the
+  sent flag alone. With one way per set and one-page ranges a changed row
+  never holds another page of the walk in the compared way, so the rule that a
+  forwarded row is sent whole is checked only by the bench. With two sets the
+  walker has read both before a page can leave the buffer twice after the
+  pass, so the clear of the victim-buffer flags at a push is never needed in
+  the model, and taking it out does not fail.
 
 Decisions
 ---------
@@ -495,6 +529,10 @@ in this specification, and the list collects them.
     reads alternate when both wait. A buffer victim with an empty map is
     dropped, and a victim-buffer entry that the pass emits leaves the victim
     buffer.
+11. A walker record leaves out what the pass of the same walk sent for the
+    same page from the coalescing buffer or the victim buffer. If an entry kept its sent flag when it is
+    reallocated during the walk, the walker would leave out the summary way of
+    the entry's new page, whose bits the pass never sent.
 
 Pipeline and timing
 ===================
@@ -540,8 +578,11 @@ cycle  walker
 1      search stage 2: the next group is chosen and its 16 masked bits are
        loaded. The first pass emits its first record.
 2      the lowest loaded bit is picked and both SRAMs are read for that set
-3      SRAM row registered (or the forwarded row)
-4      ways compared with the window, the range and the stamp, records made
+3      SRAM row registered (or the forwarded row), sent pages of the set
+       found
+4      ways compared with the window, the range and the stamp, and with the
+       sent pages whose flag is set, records made without the segments that
+       the pass sent
 5      walker record on ``rec_valid``
 =====  ======================================================================
 
@@ -596,13 +637,13 @@ specification (Release commands and completions). Because D counts each
 sub-bank's copy of a segment, a page dirty in several sub-banks whose heads
 are not combined (their maps differ) stays within the bound.
 
-A page held in the coalescing buffer and in the summary of one partition at
-the time of the walk is emitted twice, by the first pass and by the walker.
-Nothing joins two records of one partition, so the segments held in both are
-requested twice and the release can exceed the bound by their number. This is
-a known miss of this revision. The bench reports it as the figure
-``duplicate_release_overhead_cycles``, about 75 cycles against the limit of 40
-in its case (see the design review).
+A page held in the coalescing buffer or the victim buffer and also in the
+summary of one partition when the walk starts is requested once for each
+segment, because the walker leaves out what the first pass sent for it (point
+8 of Release ordering). The bench measures this case as the figure
+``duplicate_release_overhead_cycles``. A store that still waits in an input
+register when the walk starts leaves as a one-segment record, and the walker
+can send its segment again, which costs at most two requests in a partition.
 
 Store rates
 -----------

@@ -20,6 +20,7 @@ f1     both       final         +25.4     0         +1.2     0         0      n/
 f2     both       final         +34.4     0         -4.5     0         0      3,575.9   f_balance_step
 f3     l2re_top   final         +54.5     0         +11.1    0         0      n/a       f_balance_step
 s1     l2re_part  sign-off      +45.3     0         +5.3     0         0      3,538     s1_partition_signoff
+c5     l2re_part  placed        +49.7     0         +17.2    n/a       n/a    4,367     c5_sent_map
 =====  =========  ============  ========  ========  =======  ========  =====  ========  ================
 
 In rows of both levels the figures are the partition's, except the top's hold in b4 and f2, which set
