@@ -1,10 +1,10 @@
 # Partition layout settings
 
 # Floorplan
-# The first synthesis placed 3,360 um2 of cells and taps against the estimate of 2,900, so the core grows
-# from 61 x 120 um to 65 x 131 um. With about 8% more for the tree and repair, the cells then fill 56% of
-# the 6,410 um2 outside the two SRAMs, in an outline of about 1:2.
-set core_size {65.0 131.0}
+# The routed partition with the first pass's sent maps holds about 4,600 um2 of cells, taps and tree (run
+# c5 placed 4,367 um2), so the core is 70 x 148 um: the cells then fill 56% of the 8,253 um2 outside the two
+# SRAMs, in an outline of about 1:2.
+set core_size {70.0 148.0}
 set core_margin 1.08
 set site asap7sc7p5t
 set target_utilisation 56

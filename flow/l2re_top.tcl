@@ -5,7 +5,8 @@
 # strip above them holds the top's own logic and its two queue SRAMs. The die's width follows from the row.
 # The rows under the partitions hold the port buffers of the store ports, which pass straight up into the
 # partitions' store pins.
-set die_height 190.0
+# The height is the partition die, the 4.32 um south gap, a 5 um channel and about 52 um for the strip.
+set die_height 207.0
 set core_margin 1.08
 set site asap7sc7p5t
 set partition_master l2re_part
