@@ -322,7 +322,7 @@ signoff-early: $(PART_DIR)/6_detail_place.odb $(BUILD)/l2re_top/6_detail_place.o
 # Function checks on the sources, the partition through placement with its floorplan and scan checks,
 # equivalence of that netlist, and the early sign-off of both levels (the top on its netlist, since only
 # the partition is placed here).
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: ci ci-function ci-early
 ci: ci-function ci-flow ci-faults eqcheck ci-early
 	@echo "CI: all stages passed"
@@ -330,7 +330,7 @@ ci: ci-function ci-flow ci-faults eqcheck ci-early
 ci-function:
 	@echo "== sign-off function checks ($(CI_CHECKS))"
 	$(SIGNOFF) run signoff/l2re_top.toml -j $(SIGNOFF_JOBS) --only $(CI_CHECKS) --out $(BUILD)/ci/l2re_top
-	$(SIGNOFF) run signoff/l2re_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/ci/l2re_part
+	$(SIGNOFF) run signoff/l2re_part.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out $(BUILD)/ci/l2re_part
 
 ci-early: $(PART_DIR)/5_scan_stitch.odb $(BUILD)/l2re_top/synth.v
 	@echo "== early sign-off of both levels"

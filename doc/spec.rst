@@ -740,7 +740,7 @@ Floorplan
 Partition
 ---------
 
-The partition's core is 65 x 131 um and its die 67.16 x 133.16 um, about 1:2.
+The partition's core is 70 x 148 um and its die 72.16 x 150.16 um, about 1:2.
 The outline is derived below from the placed cell area. Data enters at the
 south edge and leaves at the north edge.
 
@@ -772,9 +772,9 @@ supplies                             grid    M6
 Top
 ---
 
-The top is a rectangle of 287.71 x 190 um. The four partitions stand in a
+The top is a rectangle of 307.15 x 207 um. The four partitions stand in a
 row along its south edge, ``u_part0`` in the west to ``u_part3`` in the east,
-4.32 um above the die edge, with channels of 5.42 um between them (10 um at
+4.32 um above the die edge, with channels of 5.17 um between them (10 um at
 most). The rows under the partitions hold the port buffers of the store ports.
 A strip about 50 um high above them holds the top's own logic and its two
 SRAMs.
@@ -822,35 +822,47 @@ SRAMs.
 
 The first estimate was about 20,000 cells or 2,900 um2, which gave a core of
 61 x 120 um. The first synthesis at ``CB_DEPTH`` 16 placed 3,360 um2 of cells
-and taps (run p1), so the core grew to 65 x 131 um (8,515 um2), about 1:2.
-The routed partition of run s3 has 3,598.7 um2 of cells, taps and clock tree,
-which is 56.2% of the 6,400.1 um2 outside the SRAMs.
+and taps (run p1), so the core grew to 65 x 131 um. The sent maps of the
+first pass (run c5) then added 4,434 cells, and the placed cell area rose to
+4,367 um2, which filled 68% of that core. The core is now 70 x 148 um. The
+routed partition of run f5 has 4,613.4 um2 of cells, taps and clock tree,
+which is 55.9% of the 8,248.1 um2 outside the SRAMs, and
+4,613.4 / 0.56 + 2,106.7 = 10,345 um2 equals the core of 10,354.8 um2
+within a row.
 
 The keep-outs take about 400 um2 of the area outside the macros, so the
-placer sees a density of about 60% where it may place.
+placer sees a density of about 59% where it may place.
 
 The die adds 1.08 um on each side of the core for the pins and the outer
-rails, which gives 67.16 x 133.16 um (8,943 um2).
+rails, which gives 72.16 x 150.16 um (10,835.5 um2).
 
 Top outline
 -----------
 
-The width is the four partition dies, three channels of 5.42 um and an edge
-of 1.30 um on the west side, 4 x 67.16 + 3 x 5.42 + 1.30 = 286.18 um, with an
-east edge of 1.53 um where the width is rounded up to the 0.432 um grid, so
-287.71 um. The height is 190 um: the 4.32 um gap at the south edge, which
-holds the store ports' buffers, the 133.16 um partition die, a 5 um channel,
-the strip of about 46 um for the queue SRAMs (42 um high) and the top's own
-logic, and the north edge. The top's own logic came to 15,005 cells at
-synthesis against the estimate of 10,000, and to 2,982 um2 placed and
-routed (run s4). When the partition grows, the top grows by four times its
-width.
+The width is the four partition dies, three channels of 5.17 um and an edge
+of 1.30 um on the west side, 4 x 72.16 + 3 x 5.17 + 1.30 = 305.44 um, with an
+east edge of 1.71 um where the width is rounded up to the 0.432 um grid, so
+307.15 um. The height is 207 um: the 4.32 um gap at the south edge, which
+holds the store ports' buffers, the 150.16 um partition die, a 5 um channel,
+the strip of about 47 um for the queue SRAMs (42 um high) and the top's own
+logic, and the north edge. The top's own logic came to 15,011 cells at
+synthesis against the estimate of 10,000, and to 2,998 um2 placed and
+routed (run f5). When the partition grows, the top grows by four times its
+width and by its height.
+
+Outlines at RTL freeze
+----------------------
+
+At RTL freeze the outlines are those above, derived from the routed cell
+area at 56% utilisation: 72.16 x 150.16 um (10,835.5 um2) for the
+partition's die and 307.15 x 207 um (63,580.5 um2) for the top's. They can
+join the limits as goals on ``die_area_um2``.
 
 Pin counts
 ----------
 
 The partition has 42 pins on its south edge and 283 on its north edge. At
-65 um the north edge has room for them at a pitch of four M5 tracks. The top
+70 um the north edge has room for them at a pitch of four M5 tracks. The top
 has 168 store pins on its south edge, 142 pins on its north edge and 100 ring
 pins on its east edge.
 
@@ -946,6 +958,15 @@ partition's ``scan_out[i]`` to the next one's ``scan_in[i]``. A partition ties
 its ``scan_out`` to 0 and leaves ``scan_in`` unread until the flow stitches it.
 ``scan_en`` drives only the clock gates' test enable in the RTL, and the flow
 gives it a buffer tree.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit e1facd6, which brought in the sent maps of the
+first pass. Both levels were built from it to GDS at the outlines given under
+"Outlines at RTL freeze". From here on an RTL change needs a reason from a
+sign-off report, a review finding or a failing test, and is made as a patch
+of the ECO revision, so that the frozen RTL still rebuilds A0.
 
 Revision B0
 ===========

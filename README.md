@@ -58,10 +58,10 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench and mutants at the top; lock,
-design and bench on the partition), the partition's flow through scan stitching with the placed
+It runs the sign-off command's function checks (lock, design, bench, coverage and mutants at the top;
+lock, design, bench and coverage on the partition), the partition's flow through scan stitching with the placed
 design gate and the floorplan and scan check, their fault cases, equivalence of that netlist to the
-RTL, and the early sign-off of both levels. It takes about 18 minutes on 4 threads.
+RTL, and the early sign-off of both levels. It takes about 20 minutes on 4 threads.
 
 Other targets:
 
