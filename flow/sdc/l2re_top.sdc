@@ -105,6 +105,18 @@ set_input_delay {*}$ring_clock -max [expr {$scan_share * $ring_period}] [get_por
 set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$ring_clock -max [expr {$scan_share * $ring_period}] [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[8]}]
+# Skip the setup check into the partitions' scan inputs in func mode, where scan_en is held at 0. Each of
+# these pins feeds only the scan inputs of the partition's first scan flops, which a flop ignores while
+# scan_en is 0; sign-off's equivalence check proves the function unchanged with them held (the top's
+# [[inserted]] entry). The chain between two partitions leaves through a lock-up latch on the falling edge,
+# so in func mode it is a half-cycle path that carries no data. Shift mode times it in full.
+if {$mode eq "func"} {
+  set partition_scan_in {}
+  foreach index {0 1 2 3} {
+    lappend partition_scan_in {*}[get_pins u_part$index/scan_in*]
+  }
+  set_false_path -setup -to $partition_scan_in
+}
 
 # Resets
 # Count the reset inputs from the clock source rather than from the tree, because their bound below ignores
