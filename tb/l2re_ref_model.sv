@@ -209,7 +209,6 @@ package l2re_ref_model;
     // Hold a scope release, measured alone, to its bound of D + 40 cycles and requests
     // Every pair dirty at its acceptance must also be requested while it is outstanding.
     function void check_scope_bound(l2re_release entry, string what);
-      int missing = 0;
       longint span;
       span = entry.last_request_cycle - entry.accept_cycle;
       if (entry.requests > entry.dirty_pairs + 40) begin
@@ -220,6 +219,12 @@ package l2re_ref_model;
         fail($sformatf("%s: last request %0d cycles after the release for %0d dirty pairs, limit D + 40", what,
                        span, entry.dirty_pairs));
       end
+      check_requested(entry, what);
+    endfunction
+
+    // Check that every pair dirty at the release was requested while it was outstanding
+    function void check_requested(l2re_release entry, string what);
+      int missing = 0;
       foreach (entry.dirty_at_accept[key]) begin
         if (!entry.requested.exists(key)) begin
           if (missing < 4) begin

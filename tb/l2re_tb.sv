@@ -1572,6 +1572,9 @@ module l2re_tb;
   task automatic test_late_review();
     int first_cycles;
     int overhead;
+    int worst;
+    int requests;
+    int flush_distances [] = '{1, 2, 3, 4, 5, 6, 8, 12, 40};
 
     $display("late review 1: summary fills of unmarked sets in flight when the walk starts");
     restart(1'b0);
@@ -1702,6 +1705,35 @@ module l2re_tb;
 
     $display("late review 5: a page held twice leaves the buffer again while a walk slows the summary updates");
     scenario_victim_held_twice();
+
+    $display("late review 6: an early flush of a page held twice as the release is accepted");
+    worst = 0;
+    foreach (flush_distances[index]) begin
+      scenario_flush_at_release(flush_distances[index], overhead);
+      if (overhead > worst) begin
+        worst = overhead;
+      end
+    end
+    $display("FIGURE flush_release_overhead_cycles %0d", worst);
+
+    $display("late review 7: a store waiting at the walk start allocates the entry of a page held twice");
+    worst = -1;
+    for (int distance = 1; distance < 8; distance++) begin
+      scenario_waiting_store_allocates(distance, overhead, requests);
+      if (requests > 64 && overhead > worst) begin
+        worst = overhead;
+      end
+    end
+    if (worst >= 0) begin
+      $display("FIGURE waiting_store_release_overhead_cycles %0d", worst);
+    end else begin
+      $display("  no waiting store allocated a sent entry");
+    end
+
+    $display("late review 8: a victim sent by the pass, stored again and pushed before the walker reads its set");
+    for (int delay = 0; delay < 3; delay++) begin
+      scenario_victim_sent_stored_again(delay);
+    end
   endtask
 
   // Hold a page's 64 segments in the summary and its first segments again in the coalescing buffer
@@ -1839,6 +1871,167 @@ module l2re_tb;
       clean_release();
     end
     stalled_release_ports();
+  endtask
+
+  // Displace a page's summary way around the release, while the page is held again in the buffer
+  // P fills way 0 of its set and R way 1, so the replacement bit names P. Q waits at the round-robin
+  // pointer, and the last store before the release opens a new page of the set, which pushes Q into the
+  // summary. Q's update displaces P as an early flush, and the pass then sends P's buffer entry again.
+  task automatic scenario_flush_at_release(int distance, output int overhead);
+    logic [PAGE_W-1:0] page;
+    logic [PAGE_W-1:0] neighbour;
+    logic [PAGE_W-1:0] pusher;
+    logic [PAGE_W-1:0] opener;
+    longint store_cycle;
+    longint release_cycle;
+    l2re_release entry;
+    page = page_at(2500, 77);
+    neighbour = page_at(2501, 77);
+    pusher = page_at(2502, 77);
+    opener = page_at(2503, 77);
+    restart(1'b0);
+
+    // Fill both ways of the set, P first
+    for (int segment = 0; segment < 64; segment++) begin
+      put_store(0, page, segment);
+    end
+    put_store(0, neighbour, 1);
+    for (int index = 0; index < 16; index++) begin
+      put_store(0, page_at(2504, 100 + index), 1);
+    end
+
+    // Store Q and P again, then turn the pointer round to Q
+    put_store(0, pusher, 2);
+    for (int segment = 0; segment < 64; segment++) begin
+      put_store(0, page, segment);
+    end
+    for (int index = 0; index < 14; index++) begin
+      put_store(0, page_at(2505, 120 + index), 1);
+    end
+    wait_stores();
+    wait_quiet();
+
+    // Open a new page of the set and release
+    watch_page = page;
+    watch_requests = 0;
+    watch_on = 1'b1;
+    store_and_release(0, opener, 3, distance, store_cycle, release_cycle);
+    entry = sb.last_release;
+    wait_completions();
+    watch_on = 1'b0;
+    overhead = int'(entry.last_request_cycle - entry.accept_cycle) - entry.dirty_pairs;
+    $display("  store %0d cycles before the release: %0d dirty pairs, %0d requests, P requested %0d times, overhead %0d cycles",
+             release_cycle - store_cycle, entry.dirty_pairs, entry.requests, watch_requests, overhead);
+    sb.check_requested(entry, "early flush around the release");
+    wait_quiet();
+  endtask
+
+  // Let a store wait in the head at the walk start and allocate, after the pass, the entry of a page
+  // that is also in the summary. The stream of new pages before the release keeps the victim buffer full.
+  task automatic scenario_waiting_store_allocates(int distance, output int overhead, output int requests);
+    logic [PAGE_W-1:0] page;
+    longint store_cycle;
+    longint release_cycle;
+    l2re_release entry;
+    page = page_at(2530, 250);
+    restart(1'b0);
+
+    // Fill both ways of sets 140 up, so that every later update displaces a way
+    for (int index = 0; index < 32; index++) begin
+      put_store(0, page_at(2531 + index / 16, 140 + index % 16), 1);
+    end
+    for (int index = 0; index < 16; index++) begin
+      put_store(0, page_at(2533, 160 + index), 1);
+    end
+
+    // Hold P in the summary and in the buffer, then turn the pointer to P's entry minus the stream
+    for (int segment = 0; segment < 64; segment++) begin
+      put_store(0, page, segment);
+    end
+    for (int index = 0; index < 16; index++) begin
+      put_store(0, page_at(2534, 180 + index), 1);
+    end
+    for (int segment = 0; segment < 64; segment++) begin
+      put_store(0, page, segment);
+    end
+    for (int index = 0; index < 8; index++) begin
+      put_store(0, page_at(2535, 200 + index), 1);
+    end
+    wait_stores();
+    wait_quiet();
+
+    // Stream new pages of the full sets up to the release
+    watch_page = page;
+    watch_requests = 0;
+    watch_on = 1'b1;
+    for (int index = 0; index < 8; index++) begin
+      put_store(0, page_at(2536 + index, 140 + index), 1);
+    end
+    wait_stores();
+    store_cycle = last_accept[0];
+    tick(distance - 1);
+    send_release(OP_SCOPE, '0, '0, release_cycle);
+    entry = sb.last_release;
+    wait_completions();
+    watch_on = 1'b0;
+    overhead = int'(entry.last_request_cycle - entry.accept_cycle) - entry.dirty_pairs;
+    requests = watch_requests;
+    $display("  release %0d cycles after the last store: %0d dirty pairs, %0d requests, P requested %0d times, overhead %0d cycles",
+             release_cycle - store_cycle, entry.dirty_pairs, entry.requests, watch_requests, overhead);
+    sb.check_requested(entry, "waiting store at the walk start");
+    wait_quiet();
+  endtask
+
+  // Emit a victim of (P, s) in the pass, then store (P, s) again and push it into the summary before the
+  // walker reaches P's set. The pushed victim merges into P's old way, which the walker must still send
+  // with s, or the next release misses the store.
+  task automatic scenario_victim_sent_stored_again(int delay);
+    logic [PAGE_W-1:0] page;
+    longint accepted;
+    page = page_at(2560, 255);
+    restart(1'b0);
+
+    // Mark 200 sets below P's, then P in the summary, then P's segment 9 at the pointer
+    for (int set = 0; set < 200; set++) begin
+      put_store(0, page_at(2561, set), set % 64);
+    end
+    for (int segment = 0; segment < 64; segment++) begin
+      put_store(0, page, segment);
+    end
+    for (int index = 0; index < 16; index++) begin
+      put_store(0, page_at(2562, 210 + index), 1);
+    end
+    put_store(0, page, 9);
+    for (int index = 0; index < 15; index++) begin
+      put_store(0, page_at(2563, 230 + index), 1);
+    end
+    wait_stores();
+    wait_quiet();
+
+    // Push (P, 9) into the victim buffer just before the walk holds the updates
+    watch_page = page;
+    watch_requests = 0;
+    watch_on = 1'b1;
+    send_release(OP_SCOPE, '0, '0, accepted);
+    wait_cycle(accepted + delay);
+    put_store(0, page_at(2564, 240), 1);
+
+    // Store (P, 9) after the pass, then reallocate every entry so that it leaves again
+    wait_cycle(accepted + 12);
+    put_store(0, page, 9);
+    for (int index = 0; index < 16; index++) begin
+      put_store(0, page_at(2565, 100 + index), 1);
+    end
+    wait_stores();
+    wait_completions();
+    watch_on = 1'b0;
+    $display("  pusher %0d cycles after the release: P requested %0d times, first after %0d cycles",
+             delay, watch_requests, watch_first_cycle - accepted);
+
+    // The next release must cover the store
+    put_release(OP_SCOPE);
+    wait_completions();
+    clean_release();
   endtask
 
   // Pages of the protocol model scenarios
