@@ -287,3 +287,75 @@ now prevent. Each model run named below takes the fix out and must then fail.
        the pass.
      - ``test=counterexample`` (waiting store merging into an entry as it is
        emitted), model run ``pipeline_waiting_store_merges``
+
+Review of the sent maps
+=======================
+
+The fix of the second review's case 5 changes the release ordering, so it was
+reviewed again in the same way, from the requirements and the specification
+alone. The bench runs named below were added for these findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Page P is stored in all 64 segments, displaced into a full summary set
+       X, and stored again in all 64 segments. A store to a new page of set X
+       then displaces a buffer entry of set X, whose update displaces P's way,
+       and P leaves as an early flush of 64 segments. The first pass of the
+       next scope release sends P's buffer entry again, because only walker
+       records leave out what the pass sent. 64 segments are requested twice
+       and the release exceeds D + 40 by up to 34 cycles. The same holds when
+       the flush happens long before the release: D then no longer counts P,
+       but the pass still sends its 64 segments.
+     - serious
+     - None in this revision. Early flushes would need the same trimming
+       against a record of what they sent, kept until the next walk.
+     - open, a known miss. ``test=late_review`` measures it as
+       ``flush_release_overhead_cycles``, 74 cycles against 40, and the
+       sign-off goal on that figure is listed as pending.
+   * - 2
+     - A store that still waits in an input register when a walk starts is
+       emitted by the pass and then allocates the entry that the pointer
+       names, which clears that entry's flag for page P. The walker then
+       sends P's summary way whole.
+     - minor
+     - None needed under the bound's conditions: with credit and an empty
+       queue the victim buffer drains before the walk, so no store waits in
+       an input register at the walk's first cycle. With stores accepted
+       after the release, the duplicates are outside the bound.
+     - ``test=late_review`` (stream of new pages up to the release; prints
+       a figure only if the duplication appears)
+   * - 3
+     - Victim entry 0 holds (P, s) at the walk's first cycle and is emitted.
+       A new store to (P, s) allocates, fifteen new pages follow, and the
+       sixteenth pushes (P, s) out again into a victim entry. If the walker
+       trimmed s with entry 0's old flag, the new store would be lost for the
+       next release.
+     - serious if reachable
+     - Already handled: every push clears both victim entries' flags, so the
+       walker sends P's way whole.
+     - ``test=late_review`` (the scoreboard checks the next release)
+   * - 4
+     - The specification does not say that the set match, the page, the sent
+       map and the flag pass from the register stage to the merge stage
+       together. A build that reads the entry again in the merge stage could
+       trim with the map of a page reallocated in between.
+     - minor
+     - The RTL registers them together. The specification should say so.
+     - listed, specification text not yet changed
+   * - 5
+     - A migration sets an entry's flag at emission and frees the entry in the
+       same cycle; the victim flags are not said to clear when the next walk
+       starts.
+     - minor
+     - Both are harmless as built (a freed entry is reallocated before a newer
+       copy of its page can be displaced, and every push clears the victim
+       flags). The specification should state the argument.
+     - listed, specification text not yet changed

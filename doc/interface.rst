@@ -229,8 +229,14 @@ counts three times, even when one request names all three. Stores to one
 segment of one sub-bank count once.
 
 The bound also holds for a page that was stored, pushed out of the sub-bank's
-coalescing buffer by newer pages and stored again before the release. The
-release requests each of its dirty segments once.
+coalescing buffer by newer pages and stored again before the release, as long
+as its summary way is still held when the walk starts. The release then
+requests each of its dirty segments once.
+
+This revision misses the bound when such a page's summary way was displaced
+from the summary as an early flush before the walk: the first pass sends the
+page's buffer entry again, so up to 64 segments are requested twice. This is
+a known miss, measured by the bench as ``flush_release_overhead_cycles``.
 
 Writeback link
 --------------

@@ -641,7 +641,12 @@ A page held in the coalescing buffer or the victim buffer and also in the
 summary of one partition when the walk starts is requested once for each
 segment, because the walker leaves out what the first pass sent for it (point
 8 of Release ordering). The bench measures this case as the figure
-``duplicate_release_overhead_cycles``. A store that still waits in an input
+``duplicate_release_overhead_cycles``. Early flushes are not trimmed: a page
+whose summary way leaves as an early flush before the walk while the page is
+also in the coalescing buffer is sent again by the first pass, and its
+segments are requested twice. This is a known miss of this revision, which the
+bench measures as ``flush_release_overhead_cycles`` (74 cycles against 40 in
+its case, see the design review). A store that still waits in an input
 register when the walk starts leaves as a one-segment record, and the walker
 can send its segment again, which costs at most two requests in a partition.
 
