@@ -84,3 +84,8 @@ reason = "lock-up latches where a scan chain changes clock tree"
 [[goal]]
 figure = "bench_duplicate_release_overhead_cycles"
 max = 40
+
+# Scope release bound in the bench's early-flush case
+[[goal]]
+figure = "bench_flush_release_overhead_cycles"
+max = 40
