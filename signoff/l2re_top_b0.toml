@@ -145,6 +145,16 @@ max = 16
 figure = "bench_release_overhead_cycles"
 max = 40
 
+# Scope release bound in the bench's duplicate-page case
+[[goal]]
+figure = "bench_duplicate_release_overhead_cycles"
+max = 40
+
+# Scope release bound in the bench's early-flush case
+[[goal]]
+figure = "bench_flush_release_overhead_cycles"
+max = 40
+
 # Clock-domain crossings of the ring bridge
 [[crossing]]
 scheme = "other"
