@@ -26,6 +26,18 @@ s3     l2re_part  sign-off      +42.5     0         +7.7     0         0      3,
 s4     l2re_top   sign-off      +49.4     0         +11.5    0         0      2,982     s2_top_signoff
 m1     both       bench         n/a       n/a       n/a      n/a       n/a    n/a       m1_mutant_survivors
 c5     l2re_part  placed        +49.7     0         +17.2    n/a       n/a    4,367     c5_sent_map
+e1     both       B0 final      +14.0     0         +7.7     0         0      n/a       e1_first_b0_eco
+f5     l2re_part  final         +26.3     0         +9.9     0         0      4,613     s5_freeze_and_b0
+f5     l2re_top   final         +9.3      0         +5.9     0         0      2,998     s5_freeze_and_b0
+e2     l2re_part  B0 final      +18.3     0         +9.9     0         0      n/a       s5_freeze_and_b0
+e2     l2re_top   B0 final      -5.4      -5.4      +5.9     0         0      n/a       s5_freeze_and_b0
+f6     l2re_top   final         +39.2     0         +8.2     0         0      n/a       s5_freeze_and_b0
+e3     l2re_top   B0 final      +5.5      0         +8.2     0         0      n/a       s5_freeze_and_b0
+s5     l2re_part  sign-off      +37.1     0         +9.9     0         0      4,568     s5_freeze_and_b0
+s6     l2re_top   sign-off      +41.1     0         +7.7     0         0      2,952     s5_freeze_and_b0
+s7     l2re_part  B0 sign-off   +24.6     0         +9.8     0         0      4,569     s5_freeze_and_b0
+s8     l2re_top   B0 sign-off   +11.2     0         +7.7     0         0      2,952     s5_freeze_and_b0
+r1     l2re_top   bench         n/a       n/a       n/a      n/a       n/a    n/a       s5_freeze_and_b0
 =====  =========  ============  ========  ========  =======  ========  =====  ========  ================
 
 In rows of both levels the figures are the partition's, except the top's hold in b4 and f2, which set

@@ -1,5 +1,8 @@
-b0: timing ECO of revision B0 at 1.0 GHz
-=========================================
+e1: first timing ECO of revision B0 at 1.0 GHz
+===============================================
+
+This first round ran on the A0 layout of s3 and s4, before the sent maps of the first pass went in.
+The frozen A0 was rebuilt afterwards, and its round is recorded in s5_freeze_and_b0.
 
 The routed A0 databases were timed with the B0 constraints (main clock 1000 ps, port budgets as shares
 of it) before any change. At the partition, the ECO's own timer, with the A0 SPEF at the slow and fast

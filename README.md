@@ -6,8 +6,8 @@ or a page migration it asks the slice's tag pipeline to write back exactly those
 level `l2re_top` holds the release sequencer, the four-way record merge, the 256-entry writeback
 queue and the completion counters. Each of the slice's four sub-banks has its own summary partition
 `l2re_part`, which is hardened once and placed four times. The block has ten SRAMs and is built in
-ASAP7. Revision A0 runs at 960 MHz; revision B0 is to reach 1.0 GHz by a timing ECO on the routed
-A0 database.
+ASAP7. Revision A0 runs at 960 MHz; revision B0 reaches 1.0 GHz by a timing ECO on the routed A0
+database.
 
 ![Routed top: four partitions along the south edge, the top's logic and its two queue SRAMs above](doc/images/l2re_top.png)
 
@@ -17,40 +17,57 @@ and the design review in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Revision A0 (960 MHz) is built to GDS at both levels. The partition passes every sign-off check
-(run s3, SIGNOFF PASS). The top passed every sign-off check in run s4, but it is **not signed off**:
-its configuration now also holds the specification's release bound in the bench's duplicate-page case
-(case 5 of the second plan review), which the design misses, so the top's verdict is OPEN with that
-goal in `signoff/pending`. Revision B0 (1.0 GHz by timing ECO) is not built yet.
+The RTL is frozen at commit e1facd6 (see the specification's RTL freeze section), with the outlines
+derived there from the routed cell area. Both revisions are built to GDS at both levels from that RTL:
+A0 at 960 MHz, and B0 at 1.0 GHz by a timing ECO on the routed A0 databases (`make b0`, scripts in
+`eco/`).
+
+Every sign-off check passed at every level of both revisions: SIGNOFF PASS for the partition (run s5)
+and both B0 levels (runs s7 and s8), and every check of the A0 top (run s6), whose only failing item
+was a pending row left over from a fixed case. The design is still **not signed off**: after those
+runs the bench gained the tests of the review of the sent maps, and one of them shows that the scope
+release bound of D + 40 cycles is missed when a page's summary way leaves as an early flush while the
+page is also in the coalescing buffer (74 cycles against 40). That goal stands open at both top
+configurations and is listed in `signoff/pending`; a run of lock, design, bench, coverage, mutants and
+goals on the merged bench gives OPEN.
 
 The SRAMs have typical timing views and no layout, so figures that rest on them (paths through the
 SRAMs, power and IR drop) are estimates. Records of the runs are in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Figures come from the layout of commit 6d338c3, the sign-off configuration of commit ceb9ac8 and the runs named (see `runs/README.rst`). Times at SS,
-0.63 V, 100 C with 5% OCV and 30 ps setup uncertainty; hold at SS, TT and FF with 8 ps.
+Figures come from the runs named (see `runs/README.rst`), built from commit 4a2c889 (layout and
+sign-off configuration; the later commits change only the bench, the goals and the documents). Times
+at SS, 0.63 V, 100 C with 5% OCV and 30 ps setup uncertainty; hold at SS, TT and FF with 8 ps.
 
 | target | limit | partition | top | run |
 |---|---|---|---|---|
-| main clock, setup slack | 960 MHz (1041.6 ps), slack >= 0 | +42.5 ps | +49.4 ps | s3, s4 |
-| hold slack, every corner | >= 0 | +7.7 ps | +11.5 ps | s3, s4 |
-| flat timing, top with four partitions | slack >= 0 | | setup +35.6 ps, hold +8.5 ps | own check on s4's build |
-| ring clock | 200 MHz, asynchronous | met | met | s3, s4 |
-| port budgets (store 40%, release 50%, link 45%, ring 50%) | met at the mean clock arrival | met, port skew 16 ps | met, port skew 7 ps | s3, s4 |
-| partition utilisation | 56% | 56.2% | n/a | own figures on s3's build |
-| channels between partitions | 10 um at most | n/a | 5.42 um | own figures on f4 |
-| SLVT share of cells | 28% at most | 0% | 0% | own figures on s3, f4 |
-| static IR drop (3% per rail, shared) | partition 1.8%, top 1.2% | 0.32% | 0.78% | s3, s4 (estimate) |
-| routing layers | partition to M6, top to M7 | met | met | s3, s4 |
-| cells | about 20,000 per partition, 10,000 own at the top | 20,878 (`CB_DEPTH` 16) | 15,005 | synthesis in s3, s4 |
-| store hits | one per cycle per sub-bank | 100% | | bench in s4 |
-| new-page stores | one per two cycles | 50% | | bench in s4 |
-| release to first request | 16 cycles | 11 | | bench in s4 |
-| scope release overhead | D + 40 cycles | 11 | | bench in s4 |
-| same, duplicate-page case (review case 5) | D + 40 cycles | **74 (miss)** | | bench in s4 |
-| coverage | 90% lines and branches | 100%, 99.5% | 100%, 99.7% | s3, s4 |
-| 1.0 GHz by ECO, at most 4% of cells changed | revision B0 | not built | not built | |
+| A0 main clock, setup slack | 960 MHz (1041.6 ps), slack >= 0 | +37.1 ps | +41.1 ps | s5, s6 |
+| A0 hold slack, every corner | >= 0 | +9.9 ps | +7.7 ps | s5, s6 |
+| B0 main clock, setup slack | 1.0 GHz (1000 ps), slack >= 0 | +24.6 ps | +11.2 ps | s7, s8 |
+| B0 hold slack | >= 0 | +9.8 ps | +7.7 ps | s7, s8 |
+| B0 ECO changes | at most 4% of cells per level | 161 resized, 0.52% | 11 resized, 0.05% | e2, e3 |
+| ring clock | 200 MHz, asynchronous | met | met | s5 to s8 |
+| port budgets (store 40%, release 50%, link 45%, ring 50%) | met at the mean clock arrival | met | met | s5 to s8 |
+| partition utilisation | 56% | 55.9% | n/a | own figures on f5 |
+| channels between partitions | 10 um at most | n/a | 5.17 um | own figures on f5 |
+| SLVT share of cells | 28% at most, both revisions | 0% | 0% | own figures on f5, e2, e3 |
+| static IR drop (3% per rail, shared) | partition 1.8%, top 1.2% | met | met | s5 to s8 (estimate) |
+| routing layers | partition to M6, top to M7 | met | met | s5 to s8 |
+| cells | about 20,000 per partition, 10,000 own at the top | 25,312 (`CB_DEPTH` 16) | 15,005 | synthesis in s5, s6 |
+| die area at RTL freeze | 56% partition utilisation | 10,835.5 um2 | 63,580.5 um2 | s5, s6 |
+| store hits | one per cycle per sub-bank | 100% | | bench |
+| new-page stores | one per two cycles | 50% | | bench |
+| release to first request | 16 cycles | 11 | | bench |
+| scope release overhead | D + 40 cycles | 11 | | bench |
+| same, page in buffer and summary (second review, case 5) | D + 40 cycles | 10 | | bench |
+| same, early flush of a buffered page (review of the sent maps) | D + 40 cycles | **74 (miss)** | | bench, r1 |
+| coverage | 90% lines and branches | met | met | s5, s6 |
+
+Not in the table: the partition's cell count is 27% over the estimate because of the sent maps that
+fix case 5, and the top's own logic is 50% over its estimate. Three mutants survive the partition's
+mutation run (two in the ring bridge, one clock inversion at a sent-map clock gate); see runs m1 and
+s5_freeze_and_b0.
 
 ## Building and testing
 
@@ -68,7 +85,8 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make all` | both levels to GDS, the partition's views, the top's supply feed points |
-| `make signoff` | everything from a clean checkout, then the sign-off command on each level, the own checks and their fault cases |
+| `make signoff` | everything from a clean checkout, then the sign-off command on each level, the own checks and their fault cases, and revision B0 (`make signoff-b0`) |
+| `make b0` | revision B0: the timing ECO on the routed A0 databases, the B0 views and the changed-cell count |
 | `make own-checks` | scan shift of every chain, four-state reset simulation, flat timing in both modes at slow and fast, utilisation, channels and SLVT share |
 | `make own-check-faults` | each own check on its bad inputs in `tests/cases/`; each must fail |
 | `make model` | the two Murphi protocol models (outside CI) |
@@ -94,6 +112,7 @@ Set `THREADS` (default 4) to pin the thread count; a run repeats exactly at a fi
 | `rtl/` | SystemVerilog of the top (`rtl/top`), the partition (`rtl/part`) and shared units and wrappers (`rtl/common`); SRAM models in `rtl/models` |
 | `tb/` | the self-checking testbench and its reference model |
 | `model/` | Murphi models of the release messages and the partition pipeline |
+| `eco/` | the timing ECO of revision B0 |
 | `flow/` | constraints by mode (`flow/sdc`), the layout settings of each level and one script per stage |
 | `scripts/` | the own checks |
 | `signoff/` | sign-off configurations, locked limits and `signoff/pending` |
