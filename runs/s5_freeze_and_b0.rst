@@ -55,3 +55,17 @@ After s8 the bench gained the tests of the sent-map review (r1). Its case of an 
 ``flush_release_overhead_cycles`` = 74 against the scope release's 40, a known miss now bounded by a
 goal at both top configurations and listed in ``signoff/pending``. A run of lock, design, bench and goals
 on each top shows it open.
+
+The own checks ran on f5/f6 and on e2/e3. Scan shift (all 5,034 scan flops of the partition, all
+23,919 of the top), the four-state reset simulation and the layout figures passed. Flat timing first
+failed in func mode at the slow corner, at both revisions::
+
+    flat: setup WNS -97.4 ps, TNS -612.3 ps      (A0)
+    flat: setup WNS -118.3 ps, TNS -1134.6 ps    (B0)
+    u_part0/u_set_vector.marked_q[125]$_SDFFE_PP0P_/SI  -97.45 (VIOLATED)
+
+Every failing end was a scan input reached from a partition's ``scan_in``, the paths that the top's
+func mode now skips. In the flat netlist those pins are hierarchical, so the constraint's ``-to`` did
+not apply there. The flat check now skips setup through them in func mode, as the constraints intend,
+and passes: func at slow +32.2 ps (A0) and +5.5 ps (B0), func at fast hold +5.9 ps, shift at both
+corners. Its two fault cases still fail as they must.

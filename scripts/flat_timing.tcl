@@ -39,6 +39,20 @@ set ::sdc_mode $mode
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 
+# Carry the func-mode exception on the partitions' scan inputs into the flat netlist
+# The top's constraints skip the setup check that ends on each partition's scan_in pins, which are leaf
+# pins of a hardened block at the top but hierarchical pins here, where no check ends. Paths through them
+# are skipped the same way, since they reach only scan inputs that ignore their data while scan_en is 0.
+if {$mode eq "func"} {
+  set scan_pins {}
+  foreach inst $partitions {
+    lappend scan_pins {*}[get_pins $inst/scan_in*]
+  }
+  if {![llength $scan_pins]} { error "flat_timing.tcl: no scan_in pin found on the partitions" }
+  set_false_path -setup -through $scan_pins
+  puts "flat: setup skipped through [llength $scan_pins] partition scan inputs in func mode"
+}
+
 # Report slack
 set failures 0
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $reports/setup_paths.rpt
