@@ -348,8 +348,9 @@ alone. The bench runs named below were added for these findings.
        together. A build that reads the entry again in the merge stage could
        trim with the map of a page reallocated in between.
      - minor
-     - The RTL registers them together. The specification should say so.
-     - listed, specification text not yet changed
+     - The RTL registers them together, and the specification now says so
+       (Release ordering, after point 8).
+     - specification
    * - 5
      - A migration sets an entry's flag at emission and frees the entry in the
        same cycle; the victim flags are not said to clear when the next walk
@@ -357,5 +358,6 @@ alone. The bench runs named below were added for these findings.
      - minor
      - Both are harmless as built (a freed entry is reallocated before a newer
        copy of its page can be displaced, and every push clears the victim
-       flags). The specification should state the argument.
-     - listed, specification text not yet changed
+       flags). The specification now states the argument (Release ordering,
+       after point 8).
+     - specification
