@@ -243,8 +243,8 @@ the way than the row that was compared, which is why it is sent whole.
 The set match, the entry's page, its sent map and its flag pass from the
 register stage to the merge stage together, in one register, so a reallocation
 between the two stages never trims a way with the map of another page. The
-victim flags need not clear when a walk starts, because every push clears
-them and the pass emits and frees every victim before any push of the walk. A
+victim flags need not clear when a walk starts, because a summary way gains
+bits only through a push, and every push clears them. A
 migration sets an entry's flag when it emits the entry and frees the entry in
 the same cycle, which is safe because the round-robin pointer reallocates the
 freed entry before a newer copy of the same page can be displaced from the
