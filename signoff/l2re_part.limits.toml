@@ -32,3 +32,8 @@ name = "ring_clk"
 modes = ["func", "shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: die 72.16 x 150.16 um, from 56% utilisation of the core outside the SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 10836

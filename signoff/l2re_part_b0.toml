@@ -150,3 +150,8 @@ reason = "lock-up latches where a scan chain changes clock tree"
 what = "unread_input"
 names = ["st_addr[0]", "st_addr[1]", "st_addr[2]", "st_addr[3]", "st_addr[4]"]
 reason = "the sector within a segment, which the summary does not track"
+
+# Outline at RTL freeze: die 72.16 x 150.16 um, from 56% utilisation of the core outside the SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 10836

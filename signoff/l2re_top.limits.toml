@@ -85,3 +85,8 @@ max = 16
 [[goal]]
 figure = "bench_release_overhead_cycles"
 max = 40
+
+# Outline at RTL freeze: die 307.15 x 207 um, four partitions in a row with 5.17 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 63581

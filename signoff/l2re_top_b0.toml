@@ -129,6 +129,11 @@ modes = ["func"]
 input_pct = [0, 10]
 output_pct = [0, 10]
 
+# Outline at RTL freeze: die 307.15 x 207 um, four partitions in a row with 5.17 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 63581
+
 [[goal]]
 figure = "bench_store_hit_rate_pct"
 min = 100
