@@ -315,11 +315,12 @@ alone. The bench runs named below were added for these findings.
        the flush happens long before the release: D then no longer counts P,
        but the pass still sends its 64 segments.
      - serious
-     - None in this revision. Early flushes would need the same trimming
-       against a record of what they sent, kept until the next walk.
-     - open, a known miss. ``test=late_review`` measures it as
-       ``flush_release_overhead_cycles``, 74 cycles against 40, and the
-       sign-off goal on that figure is listed as pending.
+     - A displaced way whose page is buffered folds into the buffered entry
+       and makes no record (Displaced ways of buffered pages). The rule had
+       its own review, below.
+     - ``test=late_review`` measures it as
+       ``flush_release_overhead_cycles``, 74 cycles before the fold and 10
+       after it, with the flush close to the release and long before it.
    * - 2
      - A store that still waits in an input register when a walk starts is
        emitted by the pass and then allocates the entry that the pointer
@@ -356,8 +357,81 @@ alone. The bench runs named below were added for these findings.
        same cycle; the victim flags are not said to clear when the next walk
        starts.
      - minor
-     - Both are harmless as built (a freed entry is reallocated before a newer
-       copy of its page can be displaced, and every push clears the victim
-       flags). The specification now states the argument (Release ordering,
-       after point 8).
+     - Both are harmless as built. A migration leaves the flag of an entry
+       that it frees clear, and every push clears the victim flags. The
+       specification now says so (Release ordering, after point 8).
      - specification
+
+Review of the fold
+==================
+
+The fold of displaced ways changes the release ordering, so the proposed rule
+was reviewed before the RTL, from the requirements and the specification's
+partition and release-ordering sections alone. The reviewer worked cases
+through stores merging in the fold's cycle, second displacements, the cycles
+around a walk's start, range walks and migrations, the sent maps, the pointer's
+entry, the issued victim, resets and stamps, and reported five faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Page Q (set 45, tag T) is in summary set 45 and in buffer entry 5, which
+       the pointer names. An update of set 45 is in its register stage, where
+       its set matches entry 5. In that cycle a store to X (set 46, the same
+       tag T) reallocates entry 5 and pushes Q to the victim buffer. In the
+       merge stage the update displaces Q's way, whose tag still matches
+       entry 5, and Q's bits fold into X. Q's segments are never requested.
+     - serious
+     - The register stage compares the update's set with the set that each
+       entry holds from the next cycle on, so the match follows the
+       reallocation, and the pushed victim is compared with Q.
+     - ``test=late_review`` (fold across a reallocation of the same tag)
+   * - 2
+     - Stores during scope release R1, after its pass, fill Q's way with the
+       new stamp and reopen Q in the buffer. An update then displaces Q's way
+       after the pass, which the proposed rule sent whole as an early flush,
+       and R2's pass sends Q's entry again.
+     - moderate
+     - A way that the walk does not owe (a scope walk's newly stamped way, or
+       a page outside a range walk) folds at any time. Only an owed way is
+       limited to entries that the pass will still emit.
+     - ``test=late_review`` (displacement after the pass, then a second
+       release)
+   * - 3
+     - Stores during a walk reallocate an entry that the pass emitted. Its
+       sent flag clears, so a walker record or early flush of its page later
+       in the same walk is sent whole, and segments are requested twice by
+       that release.
+     - moderate
+     - None. It needs stores accepted during the release, which the scope
+       release's bound excludes, and the duplicate requests are never wrong.
+     - not covered, outside the bound's conditions
+   * - 4
+     - One-cycle windows still sent a buffered page's way whole: the proposed
+       rule kept the pointer's entry out of a fold whenever its map was
+       empty, and an entry allocated in the register-stage cycle was not
+       compared.
+     - minor
+     - The head store now waits in a cycle with a fold into the buffer, so no
+       entry is reallocated under a fold and the pointer needs no exception.
+       The second window closes with the fix of finding 1.
+     - ``test=late_review`` (stores racing the fold)
+   * - 5
+     - Wording: "between walks" left the time after reset open; the rule that
+       a forwarded row is sent whole can never apply to an update; a fold
+       into a flagged, not yet emitted entry can only happen in the cycle
+       after the first; the scope release bound still named the known miss.
+     - minor
+     - The specification now says "from reset on", states why a forwarded
+       row never has a way displaced (only a walker visit can be one cycle
+       ahead, and a visit that changes a row empties a way), states the one
+       cycle, and drops the known miss.
+     - specification
+

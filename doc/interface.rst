@@ -229,14 +229,9 @@ counts three times, even when one request names all three. Stores to one
 segment of one sub-bank count once.
 
 The bound also holds for a page that was stored, pushed out of the sub-bank's
-coalescing buffer by newer pages and stored again before the release, as long
-as its summary way is still held when the walk starts. The release then
+coalescing buffer by newer pages and stored again before the release, also
+when its summary way is displaced before or during the walk. The release then
 requests each of its dirty segments once.
-
-This revision misses the bound when such a page's summary way was displaced
-from the summary as an early flush before the walk: the first pass sends the
-page's buffer entry again, so up to 64 segments are requested twice. This is
-a known miss, measured by the bench as ``flush_release_overhead_cycles``.
 
 Writeback link
 --------------
@@ -487,8 +482,9 @@ A displacement is caused by an allocation, so a partition never takes a store
 to a page and displaces that page in the same cycle. A store to a page that
 has left the coalescing buffer (victim buffer, summary update in flight,
 summary, or early flush) allocates a new entry. Both holders keep their bits
-and nothing is lost. A following release can then request the same segment
-twice.
+and nothing is lost. When the summary displaces the page's way while the page
+is buffered, the way's bits join the buffered entry and no early flush is
+made.
 
 An early flush request covers a store that was accepted before the request was
 issued, like any other request.

@@ -83,8 +83,10 @@ The summary update takes one victim entry at a time. It reads the set in both
 SRAMs, merges, and writes the set back. The result is a hit (the maps are
 ORed), a fill of a free way, or the displacement of the way that the
 replacement bit names. After every update the replacement bit points away
-from the way that the update used. A displaced way leaves at once as
-an early flush record, which requests writeback of its segments. A fill stamps
+from the way that the update used. A displaced way whose page is also held
+in the coalescing buffer or the victim buffer is folded into that entry (see
+Displaced ways of buffered pages). Any other displaced way leaves at once as an
+early flush record, which requests writeback of its segments. A fill stamps
 the way with the partition's epoch bit as it stands when the update is issued.
 A hit keeps the way's stamp, so older bits merged into it stay due for the
 next scope walk.
@@ -240,15 +242,67 @@ and the tags with the registered row in the merge stage, so no logic waits on
 the SRAM output. A row forwarded into the merge stage may hold another page in
 the way than the row that was compared, which is why it is sent whole.
 
-The set match, the entry's page, its sent map and its flag pass from the
-register stage to the merge stage together, in one register, so a reallocation
-between the two stages never trims a way with the map of another page. The
-victim flags need not clear when a walk starts, because a summary way gains
-bits only through a push, and every push clears them. A
-migration sets an entry's flag when it emits the entry and frees the entry in
-the same cycle, which is safe because the round-robin pointer reallocates the
-freed entry before a newer copy of the same page can be displaced from the
-buffer.
+The set match is registered in the register stage against the set that each
+entry holds from the next cycle on, and the merge stage reads the entry's
+page, sent map and flag as they stand. A reallocation changes the page and
+clears the flag at the same edge, so a set flag always comes with the page and
+map that the pass sent, and a way is never trimmed with the map of another
+page. The victim flags need not clear when a walk starts, because a summary
+way gains bits only through a push, and every push clears them. A migration
+leaves the flag of an entry that it frees clear, so a page that a migration
+sends from the buffer and from the summary is requested twice.
+
+Displaced ways of buffered pages
+--------------------------------
+
+A summary update that displaces a way folds the way's map into a buffered copy
+of the same page where it can, so that the page leaves once, by the next first
+pass or by its own later displacement. The merge stage compares the displaced
+way's page with every coalescing-buffer entry, both victim-buffer entries and
+the victim that the summary issues in the same cycle, using the set match of
+the register stage and the tag compare that walker visits already use. The map
+goes to the first of these that holds the page and may take it:
+
+1. the valid coalescing-buffer entry of the page,
+2. victim-buffer entry 0, then entry 1, if it is full and not issued in this
+   cycle,
+3. the victim issued in this cycle, whose update then carries the way's map
+   with its own.
+
+A way that the running walk owes, past the command's first cycle, may fold only
+into an entry that the first pass has flagged and not yet emitted. Owed means
+that a scope walk would emit the way by its stamp, or that a range walk or a
+migration covers its page. Any other entry leaves after the walk, so a fold
+there would hide bits that the walk must send. A fold into a flagged entry
+can only happen in the cycle after the first, when an update issued before the
+command merges, because no update issues during the pass. The pass emits
+nothing in a cycle in which the merge stage holds an operation, so a fold and
+the emission of its entry never share a cycle. The issued victim takes a
+fold only of a way that is not owed, because its fill carries the current
+stamp. Between walks, from reset on, and in the command's first cycle any of
+the three may take the fold. In the first cycle the fold counts as bits of
+the entry when the pass flags its sources, as a store's merge does.
+
+If nothing can take the fold, the way leaves as an early flush record. During
+a walk, past its first cycle, that record leaves out the segments that the
+first pass of the walk sent for the page, by the sent maps and flags of point
+8, and a way with nothing left makes no record. Otherwise it leaves whole.
+The written row, the set-dirty vector and the new way are the same in every
+case.
+
+In a cycle in which a way folds into the coalescing buffer the head store
+neither merges nor allocates and waits for the next cycle, so the entry takes
+the fold's map on the path that a store's merge uses, and no entry is
+reallocated under a fold. A head that waits so in the command's first cycle is
+flagged as a waiting store (point 2). A fold into a victim-buffer entry does
+not stop the head.
+
+Between walks every valid way carries the current epoch bit, because the last
+scope walk emitted every way stamped before it, so folded bits that return
+to the summary through a victim fill keep the stamp that they had. A row
+forwarded from the write one cycle ahead never has a way displaced. Only a
+walker visit can be one cycle ahead of an update, and a visit that changes a
+row empties at least one way of it.
 
 The set window is taken from the first and the last page of the command.
 
@@ -419,7 +473,8 @@ both store input registers with the registered ``st_ready``, the coalescing
 buffer with its round-robin pointer and the sent flag of each entry, the victim
 buffer with the pages that the pass sent from it, the summary rows with tags
 and stamps, the set-dirty vector, the epoch bit, the summary pipeline with its
-forwarding, and the walker. The followed store carries a flag in whichever map
+forwarding, the fold of displaced ways into buffered entries, and the
+walker. The followed store carries a flag in whichever map
 holds its bit. A way that the walker leaves out because the pass sent its page
 counts as sent only if the pass sent it after the followed store was accepted.
 The model reports an error when that bit is held nowhere and was never sent, when a walk sends its marker without a bit that was
@@ -497,6 +552,15 @@ What the models leave out
   walker has read both before a page can leave the buffer twice after the
   pass, so the clear of the victim-buffer flags at a push is never needed in
   the model, and taking it out does not fail.
+* The model folds a displaced way with the page that the row holds, so the
+  set compare against each entry's next page is checked only by the bench. It
+  flags the first pass's sources as the pass reaches them, so a fold in the
+  command's first cycle into an entry with an empty map is not modelled.
+* At this size the walker reaches every set before an update issued after the
+  pass can displace a way of it, so the rule that a way the walk owes folds
+  only into an entry that the pass will still emit is never needed in the
+  model, and taking it out does not fail, with the pages placed in either
+  set. The bench covers it (``test=late_review``).
 
 Decisions
 ---------
@@ -543,6 +607,9 @@ in this specification, and the list collects them.
     same page from the coalescing buffer or the victim buffer. If an entry kept its sent flag when it is
     reallocated during the walk, the walker would leave out the summary way of
     the entry's new page, whose bits the pass never sent.
+12. A displaced way of a page that is also buffered folds into the buffered
+    entry, and the head store waits in that cycle. During a walk an early flush
+    leaves out what the pass sent for its page, as a walker record does.
 
 Pipeline and timing
 ===================
@@ -651,12 +718,12 @@ A page held in the coalescing buffer or the victim buffer and also in the
 summary of one partition when the walk starts is requested once for each
 segment, because the walker leaves out what the first pass sent for it (point
 8 of Release ordering). The bench measures this case as the figure
-``duplicate_release_overhead_cycles``. Early flushes are not trimmed: a page
-whose summary way leaves as an early flush before the walk while the page is
-also in the coalescing buffer is sent again by the first pass, and its
-segments are requested twice. This is a known miss of this revision, which the
-bench measures as ``flush_release_overhead_cycles`` (74 cycles against 40 in
-its case, see the design review). A store that still waits in an input
+``duplicate_release_overhead_cycles``. A page whose summary way is displaced
+while the page is held in the coalescing buffer or the victim buffer is
+requested once as well, because the way folds into the buffered entry (see
+Displaced ways of buffered pages), and the bench measures this case, with the
+displacement close to the release and long before it, as
+``flush_release_overhead_cycles``. A store that still waits in an input
 register when the walk starts leaves as a one-segment record, and the walker
 can send its segment again, which costs at most two requests in a partition.
 
@@ -665,6 +732,8 @@ Store rates
 
 Stores to buffered pages are accepted at one per cycle on each port, also
 during a release. A head that hits merges even in the command's first cycle.
+It waits one cycle only when a displaced summary way folds into the buffer in
+that cycle.
 A hit loses cycles at the start of a walk only when it waits in the skid
 behind a new-page store, which is held until the first pass emits it.
 

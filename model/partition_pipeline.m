@@ -38,6 +38,14 @@ const
   -- An entry forgets what the pass sent when it is reallocated.
   SENT_CLEARED_ON_ALLOCATE : true;
 
+  -- A displaced way of a buffered page folds into its entry instead of
+  -- leaving as an early flush, and is trimmed by the sent flags in a walk.
+  FOLD_DISPLACED : true;
+
+  -- During a walk a way that the walk owes folds only into an entry that the
+  -- pass will still emit. False: into any entry of the page.
+  FOLD_OWED_ONLY_AHEAD_OF_PASS : true;
+
 type
   set_t : 0..SETS-1;
   tag_t : 0..TAGS-1;
@@ -402,6 +410,55 @@ begin
   end;
 end;
 
+-- A walk owes a displaced way of page p with stamp t
+function owed(p : page_t; t : boolean) : boolean;
+begin
+  return walking & (op = SCOPE ? t != epoch : in_window(p));
+end;
+
+-- Buffer entry that may take the fold of a displaced way of page p
+function fold_buffer_entry(p : page_t; t : boolean) : 0..CB_DEPTH;
+var b : 0..CB_DEPTH;
+begin
+  b := buffer_hit(p);
+  if b = CB_DEPTH then
+    return CB_DEPTH;
+  end;
+  if owed(p, t) & FOLD_OWED_ONLY_AHEAD_OF_PASS
+     & !(passing & buffer_start() + b >= pass & pass_item(buffer_start() + b)) then
+    return CB_DEPTH;
+  end;
+  return b;
+end;
+
+-- Victim entry that may take the fold of a displaced way of page p
+function fold_victim_entry(p : page_t; t : boolean) : 0..CB_DEPTH;
+begin
+  for v : vb_t do
+    if v < victim_count & victims[v].page = p
+       & (!owed(p, t) | !FOLD_OWED_ONLY_AHEAD_OF_PASS
+          | (passing & victim_start() + v >= pass & pass_item(victim_start() + v))) then
+      return v;
+    end;
+  end;
+  return CB_DEPTH;
+end;
+
+-- Send a displaced way during a walk without what the pass sent for its page
+procedure trim_flush(p : page_t; m : map_t);
+var b : 0..CB_DEPTH;
+begin
+  b := sent_entry(p);
+  if b < CB_DEPTH | victim_sent[p] then
+    if m = WATCHED
+       & ((b < CB_DEPTH & sent_covers[b]) | (victim_sent[p] & victim_sent_covers[p])) then
+      emit(WATCHED);
+    end;
+  else
+    emit(m);
+  end;
+end;
+
 -- One clock cycle
 
 ruleset store : 0..PAGES; follow : boolean; command : 0..2*PAGES+1; stall : boolean do
@@ -431,7 +488,14 @@ ruleset store : 0..PAGES; follow : boolean; command : 0..2*PAGES+1; stall : bool
   var issued_set : set_t;
   var accepted : boolean;
   var update_wants : boolean;
+  var merging : boolean;
+  var fold_entry : 0..CB_DEPTH;
+  var fold_map : map_t;
+  var v_sent : 0..CB_DEPTH;
   begin
+    merging := update2.valid;
+    fold_entry := CB_DEPTH;
+    undefine fold_map;
     port_busy := false;
     walker_clears := false;
     update_marks := false;
@@ -483,8 +547,25 @@ ruleset store : 0..PAGES; follow : boolean; command : 0..2*PAGES+1; stall : bool
         end;
       end;
       if !found then
-        -- Displace way 0 as an early flush
-        emit(r[0].map);
+        -- Displace way 0: fold it into an entry of its page, trim it, or flush it
+        p := page_of(update2.set, r[0].tag);
+        if FOLD_DISPLACED then
+          fold_entry := fold_buffer_entry(p, r[0].stamp);
+          if fold_entry < CB_DEPTH then
+            fold_map := r[0].map;
+          else
+            v_sent := fold_victim_entry(p, r[0].stamp);
+            if v_sent < CB_DEPTH then
+              victims[v_sent].map := join(victims[v_sent].map, r[0].map);
+            elsif walking then
+              trim_flush(p, r[0].map);
+            else
+              emit(r[0].map);
+            end;
+          end;
+        else
+          emit(r[0].map);
+        end;
         r[0].tag := tag_of(update2.page);
         r[0].stamp := update2.stamp;
         r[0].map := update2.map;
@@ -614,7 +695,8 @@ ruleset store : 0..PAGES; follow : boolean; command : 0..2*PAGES+1; stall : bool
     -- Take the head store: hit, or allocate outside the first pass
     merged := CB_DEPTH;
     undefine merge_map;
-    if input_count > 0 & !(HOLD_WAITING_STORES & passing & covered > 0) then
+    -- The head waits while a displaced way folds into the buffer.
+    if input_count > 0 & !(HOLD_WAITING_STORES & passing & covered > 0) & fold_entry = CB_DEPTH then
       hit := buffer_hit(input[0].page);
       if hit < CB_DEPTH then
         merged := hit;
@@ -656,7 +738,7 @@ ruleset store : 0..PAGES; follow : boolean; command : 0..2*PAGES+1; stall : bool
 
     -- Emit one first-pass record
     emitted_entry := CB_DEPTH;
-    if walking & passing & !stall then
+    if walking & passing & !stall & !merging then
       k := next_pass(pass);
       if is_buffer(k) then
         b := k - buffer_start();
@@ -698,6 +780,11 @@ ruleset store : 0..PAGES; follow : boolean; command : 0..2*PAGES+1; stall : bool
       elsif e = merged then
         buffer[e].map := join(buffer[e].map, merge_map);
       end;
+    end;
+
+    -- Fold a displaced way into its buffer entry
+    if fold_entry < CB_DEPTH then
+      buffer[fold_entry].map := join(buffer[fold_entry].map, fold_map);
     end;
 
     -- Drop retired input registers at the head

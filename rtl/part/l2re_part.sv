@@ -72,6 +72,8 @@ module l2re_part
   logic [CB_DEPTH-1:0][MAP_W-1:0]  buffer_map;
   logic [CB_DEPTH-1:0]             buffer_emitted;
   logic [CB_DEPTH-1:0][MAP_W-1:0]  buffer_emitted_map;
+  logic [CB_DEPTH-1:0]             buffer_valid;
+  logic [CB_DEPTH-1:0][SET_W-1:0]  buffer_next_set;
   logic                            allocation;
   logic [4:0]                      entries_valid;
 
@@ -87,6 +89,12 @@ module l2re_part
   logic [1:0][PAGE_W-1:0] victim_page;
   logic [1:0][MAP_W-1:0]  victim_map;
   logic [1:0]             victim_emitted;
+  logic [1:0]             victim_live;
+  logic [1:0][SET_W-1:0]  victim_next_set;
+
+  // Fold of a displaced summary way
+  logic [CB_DEPTH+1:0] fold;
+  logic [MAP_W-1:0]    fold_map;
 
   // First pass
   logic                emit_head;
@@ -262,6 +270,10 @@ module l2re_part
     .entry_map     (buffer_map),
     .emitted_valid (buffer_emitted),
     .emitted_map   (buffer_emitted_map),
+    .entry_valid   (buffer_valid),
+    .next_set      (buffer_next_set),
+    .fold          (fold[CB_DEPTH-1:0]),
+    .fold_map      (fold_map),
     .victim_room   (victim_room),
     .victim_push   (victim_push),
     .victim_page   (victim_push_page),
@@ -291,7 +303,11 @@ module l2re_part
     .pending       (victim_pending),
     .emitted_valid (victim_emitted),
     .slot_page     (victim_page),
-    .slot_map      (victim_map)
+    .slot_map      (victim_map),
+    .live          (victim_live),
+    .next_set      (victim_next_set),
+    .fold          (fold[CB_DEPTH+1:CB_DEPTH]),
+    .fold_map      (fold_map)
   );
 
   // First pass of a release
@@ -422,9 +438,16 @@ module l2re_part
     .walk_first       (walk_first_q),
     .walk_last        (walk_last_q),
     .epoch            (epoch_q),
-    .sent_page        ({victim_page, buffer_page}),
+    .walk_active      (walk_active_q),
+    .walk_start       (walk_start_q),
+    .source_page      ({victim_page, buffer_page}),
+    .source_next_set  ({victim_next_set, buffer_next_set}),
+    .source_live      ({victim_live, buffer_valid}),
+    .source_pending   ({victim_pending, buffer_pending}),
     .sent_valid       ({victim_emitted, buffer_emitted}),
     .sent_map         ({victim_map, buffer_emitted_map}),
+    .fold             (fold),
+    .fold_map         (fold_map),
     .write_valid      (write_valid),
     .write_set        (write_set),
     .write_tag_row    (write_tag_row),

@@ -25,6 +25,10 @@ module l2re_part_coalescing_buffer
   output logic [CB_DEPTH-1:0][MAP_W-1:0]  entry_map,
   output logic [CB_DEPTH-1:0]             emitted_valid,
   output logic [CB_DEPTH-1:0][MAP_W-1:0]  emitted_map,
+  output logic [CB_DEPTH-1:0]             entry_valid,
+  output logic [CB_DEPTH-1:0][SET_W-1:0]  next_set,
+  input  logic [CB_DEPTH-1:0]             fold,
+  input  logic [MAP_W-1:0]                fold_map,
   input  logic                            victim_room,
   output logic                            victim_push,
   output logic [PAGE_W-1:0]               victim_page,
@@ -56,10 +60,14 @@ module l2re_part_coalescing_buffer
   logic                            merge;
   logic                            allocate;
   logic                            candidate_dirty;
+  logic                            folding;
+  logic [CB_DEPTH-1:0]             write_select;
+  logic [MAP_W-1:0]                write_bits;
 
   assign segment_bit = MAP_W'(1) << head_segment;
   assign pending = pending_q;
   assign emitted_valid = emitted_valid_q;
+  assign entry_valid = entry_valid_q;
 
   // Compare the head store with every entry
   always_comb begin
@@ -86,8 +94,10 @@ module l2re_part_coalescing_buffer
   end
 
   // Merge or allocate the head store
-  // A clean candidate is overwritten without a victim, since it holds no bit.
-  assign may_consume = head_valid & ~head_pending;
+  // A clean candidate is overwritten without a victim, since it holds no bit. The head waits in a cycle in
+  // which a displaced summary way folds into an entry, which then takes the fold's map on the merge path.
+  assign folding = |fold;
+  assign may_consume = head_valid & ~head_pending & ~folding;
   assign merge = may_consume & any_hit;
   assign allocate = may_consume & ~any_hit & ~hold & (~candidate_dirty | victim_room);
   assign head_consume = merge | allocate;
@@ -111,22 +121,26 @@ module l2re_part_coalescing_buffer
 
   // Form the next page and map of every entry
   // An emitted entry keeps only the bit of a store that merges in the same cycle.
+  assign write_bits = folding ? fold_map : segment_bit;
+
   always_comb begin
     for (int i = 0; i < CB_DEPTH; i++) begin
-      entry_enable[i] = merge_select[i] | allocate_select[i] | emit[i];
+      write_select[i] = merge_select[i] | fold[i];
+      entry_enable[i] = write_select[i] | allocate_select[i] | emit[i];
       if (allocate_select[i]) begin
         page_next[i] = head_page;
         map_next[i] = segment_bit;
       end else begin
         page_next[i] = entry_page[i];
-        map_next[i] = (emit[i] ? '0 : entry_map[i]) | (merge_select[i] ? segment_bit : '0);
+        map_next[i] = (emit[i] ? '0 : entry_map[i]) | (write_select[i] ? write_bits : '0);
       end
+      next_set[i] = page_next[i][SET_W-1:0];
     end
   end
 
   // Update valid, pending and emitted flags and the victim pointer
-  // A migration frees an emitted entry only when no store merges into it. A store that merges in the
-  // first cycle of a walk is covered by the pass, so it flags its entry even when the map was empty.
+  // A migration frees an emitted entry only when no store merges into it. A store or a fold that merges
+  // in the first cycle of a walk is covered by the pass, so it flags its entry even when the map was empty.
   // The emitted flag holds from the emission until the next walk starts or the entry is freed or
   // reallocated, so it always names bits that the current walk has sent for the entry's own page.
   always_ff @(posedge clk) begin
@@ -143,7 +157,7 @@ module l2re_part_coalescing_buffer
           entry_valid_q[i] <= 1'b0;
         end
         if (pass_start) begin
-          pending_q[i] <= entry_valid_q[i] & ((|entry_map[i]) | merge_select[i]) & in_range[i];
+          pending_q[i] <= entry_valid_q[i] & ((|entry_map[i]) | write_select[i]) & in_range[i];
         end else if (emit[i]) begin
           pending_q[i] <= 1'b0;
         end

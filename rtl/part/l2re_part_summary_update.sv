@@ -19,9 +19,16 @@ module l2re_part_summary_update
   input  logic [PAGE_W-1:0]                   walk_first,
   input  logic [PAGE_W-1:0]                   walk_last,
   input  logic                                epoch,
-  input  logic [SENT_SOURCES-1:0][PAGE_W-1:0] sent_page,
+  input  logic                                walk_active,
+  input  logic                                walk_start,
+  input  logic [SENT_SOURCES-1:0][PAGE_W-1:0] source_page,
+  input  logic [SENT_SOURCES-1:0][SET_W-1:0]  source_next_set,
+  input  logic [SENT_SOURCES-1:0]             source_live,
+  input  logic [SENT_SOURCES-1:0]             source_pending,
   input  logic [SENT_SOURCES-1:0]             sent_valid,
   input  logic [SENT_SOURCES-1:0][MAP_W-1:0]  sent_map,
+  output logic [SENT_SOURCES-1:0]             fold,
+  output logic [MAP_W-1:0]                    fold_map,
   output logic                                write_valid,
   output logic [SET_W-1:0]                    write_set,
   output logic [63:0]                         write_tag_row,
@@ -95,8 +102,18 @@ module l2re_part_summary_update
   logic [1:0]        emit;
   logic              keep_any;
   logic [TAG_W-1:0]  read_tag [2];
+  logic [SENT_SOURCES-1:0] page_match [2];
   logic [SENT_SOURCES-1:0] sent_match [2];
   logic [MAP_W-1:0]  way_sent [2];
+  logic [1:0]        owed;
+  logic [SENT_SOURCES-1:0] fold_ok [2];
+  logic [1:0]        issue_match;
+  logic              displace_update;
+  logic [SENT_SOURCES-1:0] fold_candidates;
+  logic              fold_source;
+  logic              fold_issue;
+  logic              trim;
+  logic [MAP_W-1:0]  flush_map;
   logic [1:0]        covered;
   logic [1:0]        send;
   logic [MAP_W-1:0]  send_map [2];
@@ -128,7 +145,7 @@ module l2re_part_summary_update
         d_walker_q <= issue_walker;
         d_set_q <= issue_set;
         d_tag_q <= issue_tag;
-        d_map_q <= issue_map;
+        d_map_q <= issue_map | (fold_issue ? fold_map : '0);
         d_stamp_q <= issue_stamp;
         d_marked_q <= issue_marked;
       end
@@ -148,10 +165,11 @@ module l2re_part_summary_update
   assign read_tag_row = forward_to_read ? w_tag_row_q : (d_marked_q ? tag_rdata : (tag_rdata & valid_mask));
   assign read_bitmap_row = forward_to_read ? w_bitmap_row_q : bitmap_rdata;
 
-  // Find the sent pages in the set of a walker visit, beside the SRAM read
+  // Find the buffered pages in the set of the operation, beside the SRAM read
+  // Each source is compared with the set that it holds from the next cycle, when the merge reads its tag.
   always_comb begin
     for (int i = 0; i < SENT_SOURCES; i++) begin
-      set_match[i] = d_walker_q & (sent_page[i][SET_W-1:0] == d_set_q);
+      set_match[i] = source_next_set[i] == d_set_q;
     end
   end
 
@@ -306,17 +324,44 @@ module l2re_part_summary_update
   assign clear_valid = m_valid_q & m_walker_q & ~keep_any & ~clear_blocked;
   assign clear_set = m_set_q;
 
-  // Find the map that the pass sent for the page of each way as read
+  // Find the sources that hold the page of each way as read, and the map that the pass sent for it
   // A source whose sent flag is still set has kept its page and map since the pass sent them.
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       read_tag[k] = m_tag_row_q[k*WAY_W +: TAG_W];
       way_sent[k] = '0;
       for (int i = 0; i < SENT_SOURCES; i++) begin
-        sent_match[k][i] = m_set_match_q[i] & sent_valid[i] & (sent_page[i][PAGE_W-1:SET_W] == read_tag[k]);
+        page_match[k][i] = m_set_match_q[i] & (source_page[i][PAGE_W-1:SET_W] == read_tag[k]);
+        sent_match[k][i] = page_match[k][i] & sent_valid[i];
         way_sent[k] = way_sent[k] | (sent_map[i] & {MAP_W{sent_match[k][i]}});
       end
     end
+  end
+
+  // Choose where a displaced way goes
+  // A way that the running walk owes folds only into a source that the pass has flagged and not yet
+  // emitted, since any other source leaves after the walk. The update issued in this cycle takes the
+  // fold only when the way is not owed, because its fill carries the current stamp.
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      owed[k] = walk_active & ~walk_start & emit[k];
+      fold_ok[k] = page_match[k] & source_live & (source_pending | {SENT_SOURCES{~owed[k]}});
+      issue_match[k] = issue_valid & ~issue_walker & (issue_set == m_set_q) & (issue_tag == read_tag[k]) & ~owed[k];
+    end
+    displace_update = m_valid_q & ~m_walker_q & displace;
+    fold_candidates = target ? fold_ok[1] : fold_ok[0];
+    fold = '0;
+    for (int i = SENT_SOURCES - 1; i >= 0; i--) begin
+      if (fold_candidates[i]) begin
+        fold = '0;
+        fold[i] = displace_update;
+      end
+    end
+    fold_source = |fold_candidates;
+    fold_issue = displace_update & ~fold_source & (target ? issue_match[1] : issue_match[0]);
+    fold_map = target ? way_map[1] : way_map[0];
+    trim = walk_active & ~walk_start;
+    flush_map = fold_map & ~(trim ? (target ? way_sent[1] : way_sent[0]) : '0);
   end
 
   // Leave out of a walker record the segments that the pass sent for the same page
@@ -338,9 +383,9 @@ module l2re_part_summary_update
       record0_map = send[0] ? send_map[0] : send_map[1];
       record1_valid = m_valid_q & send[0] & send[1];
     end else begin
-      record0_valid = m_valid_q & displace;
+      record0_valid = displace_update & ~fold_source & ~fold_issue & (|flush_map);
       record0_page = target ? way_page[1] : way_page[0];
-      record0_map = target ? way_map[1] : way_map[0];
+      record0_map = flush_map;
       record1_valid = 1'b0;
     end
     record1_page = way_page[1];
@@ -348,7 +393,7 @@ module l2re_part_summary_update
   end
 
   assign release_count = m_valid_q ? (m_walker_q ? 2'd2 : 2'd1) : 2'd0;
-  assign early_flush = m_valid_q & ~m_walker_q & displace;
+  assign early_flush = ~m_walker_q & record0_valid;
   assign merge_busy = m_valid_q;
   assign walker_in_flight = (d_valid_q & d_walker_q) | (m_valid_q & m_walker_q);
 

@@ -21,7 +21,11 @@ module l2re_part_victim_buffer
   output logic [1:0]               pending,
   output logic [1:0]               emitted_valid,
   output logic [1:0][PAGE_W-1:0]   slot_page,
-  output logic [1:0][MAP_W-1:0]    slot_map
+  output logic [1:0][MAP_W-1:0]    slot_map,
+  output logic [1:0]               live,
+  output logic [1:0][SET_W-1:0]    next_set,
+  input  logic [1:0]               fold,
+  input  logic [MAP_W-1:0]         fold_map
 );
 
   logic [1:0] slot_valid_q;
@@ -30,7 +34,8 @@ module l2re_part_victim_buffer
   logic [1:0] push_select;
   logic [1:0] pop_select;
   logic [1:0] in_range;
-  logic [1:0] slot_clock;
+  logic [1:0] page_clock;
+  logic [1:0] map_clock;
 
   assign room = ~(slot_valid_q[0] & slot_valid_q[1]);
   assign pending = pending_q;
@@ -41,6 +46,14 @@ module l2re_part_victim_buffer
   assign push_select[1] = push & slot_valid_q[0];
   assign pop_select[0] = pop & slot_valid_q[0];
   assign pop_select[1] = pop & ~slot_valid_q[0];
+
+  // Offer full slots that stay for a fold, with the set each slot holds from the next cycle
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      live[k] = slot_valid_q[k] & ~pop_select[k];
+      next_set[k] = push_select[k] ? push_page[SET_W-1:0] : slot_page[k][SET_W-1:0];
+    end
+  end
 
   assign head_valid = slot_valid_q[0] | slot_valid_q[1];
   assign head_page = slot_valid_q[0] ? slot_page[0] : slot_page[1];
@@ -78,7 +91,8 @@ module l2re_part_victim_buffer
     end
   end
 
-  // Store each slot behind its own clock gate
+  // Store each slot's page and map behind their own clock gates
+  // A fold goes only into a full slot, and a push only into an empty one.
   for (genvar k = 0; k < 2; k++) begin : g_slot
     logic [PAGE_W-1:0] page_q;
     logic [MAP_W-1:0]  map_q;
@@ -87,12 +101,22 @@ module l2re_part_victim_buffer
       .clk         (clk),
       .enable      (push_select[k]),
       .test_enable (scan_en),
-      .gated_clk   (slot_clock[k])
+      .gated_clk   (page_clock[k])
     );
 
-    always_ff @(posedge slot_clock[k]) begin
+    l2re_clock_gate u_map_gate (
+      .clk         (clk),
+      .enable      (push_select[k] | fold[k]),
+      .test_enable (scan_en),
+      .gated_clk   (map_clock[k])
+    );
+
+    always_ff @(posedge page_clock[k]) begin
       page_q <= push_page;
-      map_q <= push_map;
+    end
+
+    always_ff @(posedge map_clock[k]) begin
+      map_q <= push_select[k] ? push_map : (map_q | fold_map);
     end
 
     assign slot_page[k] = page_q;
