@@ -276,12 +276,13 @@ migration covers its page. Any other entry leaves after the walk, so a fold
 there would hide bits that the walk must send. A fold into a flagged entry
 can only happen in the cycle after the first, when an update issued before the
 command merges, because no update issues during the pass. The pass emits
-nothing in a cycle in which the merge stage holds an operation, so a fold and
-the emission of its entry never share a cycle. The issued victim takes a
+nothing in a cycle in which the merge stage holds an operation, nor in the
+cycle after a fold, so no emission falls between a fold's decision and its
+write. The issued victim takes a
 fold only of a way that is not owed, because its fill carries the current
 stamp. Between walks, from reset on, and in the command's first cycle any of
-the three may take the fold. In the first cycle the fold counts as bits of
-the entry when the pass flags its sources, as a store's merge does.
+the three may take the fold. A fold decided in the first cycle counts as bits
+of the entry when the pass flags its sources, as a store's merge does.
 
 If nothing can take the fold, the way leaves as an early flush record. During
 a walk, past its first cycle, that record leaves out the segments that the
@@ -290,12 +291,19 @@ first pass of the walk sent for the page, by the sent maps and flags of point
 The written row, the set-dirty vector and the new way are the same in every
 case.
 
-In a cycle in which a way folds into the coalescing buffer the head store
-neither merges nor allocates and waits for the next cycle, so the entry takes
-the fold's map on the path that a store's merge uses, and no entry is
-reallocated under a fold. A head that waits so in the command's first cycle is
-flagged as a waiting store (point 2). A fold into a victim-buffer entry does
-not stop the head.
+The merge stage only decides the fold. The entry takes the way's map in the
+next cycle, from registers, so that the compares stay off the entries' clock
+gates. In that cycle the head store neither merges nor allocates, because
+the fold's map takes the path of a store's merge, the first pass emits
+nothing, and no victim-buffer entry is issued while it takes a fold. A head
+that waits so in the command's first cycle is flagged as a waiting store
+(point 2). If a store reallocates the entry in the cycle of the decision, the
+victim that it pushes takes the fold in the next cycle. An entry that is
+reallocated without a victim has an empty map, and no such entry can hold a
+page whose way is displaced: an entry is left empty only by a walk that
+emitted it, that walk also sends or trims every summary way of the page that
+it finds, and a new way of the page can only come from a victim that the
+entry itself would push.
 
 Between walks every valid way carries the current epoch bit, because the last
 scope walk emitted every way stamped before it, so folded bits that return

@@ -141,6 +141,10 @@ var
   walker2 : walker_stage_t;
   walker3 : walker_stage_t;
 
+  -- fold decided in the merge stage, written in the next cycle
+  fold_entry : 0..CB_DEPTH;
+  fold_map : map_t;
+
   -- followed store
   watch : watch_t;
   watched_page : page_t;
@@ -295,6 +299,9 @@ begin
     end;
   end;
   if update2.valid & update2.map = WATCHED then
+    return true;
+  end;
+  if fold_entry < CB_DEPTH & fold_map = WATCHED then
     return true;
   end;
   for w : way_t do
@@ -489,13 +496,18 @@ ruleset store : 0..PAGES; follow : boolean; command : 0..2*PAGES+1; stall : bool
   var accepted : boolean;
   var update_wants : boolean;
   var merging : boolean;
-  var fold_entry : 0..CB_DEPTH;
-  var fold_map : map_t;
+  var writing_fold : boolean;
   var v_sent : 0..CB_DEPTH;
   begin
     merging := update2.valid;
-    fold_entry := CB_DEPTH;
-    undefine fold_map;
+
+    -- Write the fold decided in the cycle before
+    writing_fold := fold_entry < CB_DEPTH;
+    if writing_fold then
+      buffer[fold_entry].map := join(buffer[fold_entry].map, fold_map);
+      fold_entry := CB_DEPTH;
+      undefine fold_map;
+    end;
     port_busy := false;
     walker_clears := false;
     update_marks := false;
@@ -695,8 +707,8 @@ ruleset store : 0..PAGES; follow : boolean; command : 0..2*PAGES+1; stall : bool
     -- Take the head store: hit, or allocate outside the first pass
     merged := CB_DEPTH;
     undefine merge_map;
-    -- The head waits while a displaced way folds into the buffer.
-    if input_count > 0 & !(HOLD_WAITING_STORES & passing & covered > 0) & fold_entry = CB_DEPTH then
+    -- The head waits while a fold is written into the buffer.
+    if input_count > 0 & !(HOLD_WAITING_STORES & passing & covered > 0) & !writing_fold then
       hit := buffer_hit(input[0].page);
       if hit < CB_DEPTH then
         merged := hit;
@@ -716,9 +728,18 @@ ruleset store : 0..PAGES; follow : boolean; command : 0..2*PAGES+1; stall : bool
             found := true;
           elsif victim_count < VB_DEPTH then
             victims[victim_count] := buffer[b];
+            if b = fold_entry then
+              victims[victim_count].map := join(buffer[b].map, fold_map);
+            end;
             victim_count := victim_count + 1;
             found := true;
             clear_victim_sent();
+          end;
+          -- A fold decided for an entry that is reallocated leaves with its victim, or is lost
+          -- if the entry had no bits.
+          if found & b = fold_entry then
+            fold_entry := CB_DEPTH;
+            undefine fold_map;
           end;
           if found then
             victim := (victim + 1) % CB_DEPTH;
@@ -738,7 +759,7 @@ ruleset store : 0..PAGES; follow : boolean; command : 0..2*PAGES+1; stall : bool
 
     -- Emit one first-pass record
     emitted_entry := CB_DEPTH;
-    if walking & passing & !stall & !merging then
+    if walking & passing & !stall & !merging & !writing_fold then
       k := next_pass(pass);
       if is_buffer(k) then
         b := k - buffer_start();
@@ -780,11 +801,6 @@ ruleset store : 0..PAGES; follow : boolean; command : 0..2*PAGES+1; stall : bool
       elsif e = merged then
         buffer[e].map := join(buffer[e].map, merge_map);
       end;
-    end;
-
-    -- Fold a displaced way into its buffer entry
-    if fold_entry < CB_DEPTH then
-      buffer[fold_entry].map := join(buffer[fold_entry].map, fold_map);
     end;
 
     -- Drop retired input registers at the head
@@ -921,6 +937,8 @@ begin
   clear_walker(walker3);
   watch := IDLE;
   undefine watched_page;
+  fold_entry := CB_DEPTH;
+  undefine fold_map;
 end;
 
 liveness "every walk ends"

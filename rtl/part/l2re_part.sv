@@ -93,8 +93,12 @@ module l2re_part
   logic [1:0][SET_W-1:0]  victim_next_set;
 
   // Fold of a displaced summary way
+  logic [CB_DEPTH+1:0] fold_decided;
   logic [CB_DEPTH+1:0] fold;
   logic [MAP_W-1:0]    fold_map;
+  logic                fold_pushed;
+  logic                victim_fold_pending;
+  logic                fold_pending;
 
   // First pass
   logic                emit_head;
@@ -212,8 +216,9 @@ module l2re_part
   // Hold allocations and summary updates from the first cycle of a walk to the end of its pass
   assign hold = walk_start_q | pass_busy;
 
-  // Emit first-pass records only while the merge stage makes none
-  assign pass_allow = ~walk_start_q & ~merge_busy & (slots_free >= 4'd1);
+  // Emit first-pass records only while the merge stage makes none and no fold is written
+  assign fold_pending = (|fold) | victim_fold_pending;
+  assign pass_allow = ~walk_start_q & ~merge_busy & ~fold_pending & (slots_free >= 4'd1);
 
   // Send the marker after the last walker record
   // Two free slots let an update issue in the same cycle.
@@ -272,8 +277,10 @@ module l2re_part
     .emitted_map   (buffer_emitted_map),
     .entry_valid   (buffer_valid),
     .next_set      (buffer_next_set),
+    .fold_decided  (fold_decided[CB_DEPTH-1:0]),
     .fold          (fold[CB_DEPTH-1:0]),
     .fold_map      (fold_map),
+    .fold_pushed   (fold_pushed),
     .victim_room   (victim_room),
     .victim_push   (victim_push),
     .victim_page   (victim_push_page),
@@ -307,7 +314,9 @@ module l2re_part
     .live          (victim_live),
     .next_set      (victim_next_set),
     .fold          (fold[CB_DEPTH+1:CB_DEPTH]),
-    .fold_map      (fold_map)
+    .fold_pushed   (fold_pushed),
+    .fold_map      (fold_map),
+    .fold_pending  (victim_fold_pending)
   );
 
   // First pass of a release
@@ -373,7 +382,7 @@ module l2re_part
     .write_set        (write_set),
     .write_tag_row    (write_tag_row),
     .write_bitmap_row (write_bitmap_row),
-    .update_request   (victim_head_valid & ~hold),
+    .update_request   (victim_head_valid & ~hold & ~victim_fold_pending),
     .update_page      (victim_head_page),
     .update_map       (victim_head_map),
     .epoch            (epoch_q),
@@ -446,6 +455,7 @@ module l2re_part
     .source_pending   ({victim_pending, buffer_pending}),
     .sent_valid       ({victim_emitted, buffer_emitted}),
     .sent_map         ({victim_map, buffer_emitted_map}),
+    .fold_decided     (fold_decided),
     .fold             (fold),
     .fold_map         (fold_map),
     .write_valid      (write_valid),

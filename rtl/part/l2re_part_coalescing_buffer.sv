@@ -27,8 +27,10 @@ module l2re_part_coalescing_buffer
   output logic [CB_DEPTH-1:0][MAP_W-1:0]  emitted_map,
   output logic [CB_DEPTH-1:0]             entry_valid,
   output logic [CB_DEPTH-1:0][SET_W-1:0]  next_set,
+  input  logic [CB_DEPTH-1:0]             fold_decided,
   input  logic [CB_DEPTH-1:0]             fold,
   input  logic [MAP_W-1:0]                fold_map,
+  output logic                            fold_pushed,
   input  logic                            victim_room,
   output logic                            victim_push,
   output logic [PAGE_W-1:0]               victim_page,
@@ -61,6 +63,8 @@ module l2re_part_coalescing_buffer
   logic                            allocate;
   logic                            candidate_dirty;
   logic                            folding;
+  logic [CB_DEPTH-1:0]             allocated_q;
+  logic [CB_DEPTH-1:0]             fold_write;
   logic [CB_DEPTH-1:0]             write_select;
   logic [MAP_W-1:0]                write_bits;
 
@@ -93,15 +97,20 @@ module l2re_part_coalescing_buffer
     end
   end
 
+  // Write a fold decided in the cycle before
+  // An entry reallocated in that cycle has pushed its page, with the fold, into the victim buffer.
+  assign fold_write = fold & ~allocated_q;
+  assign folding = |fold_write;
+
   // Merge or allocate the head store
   // A clean candidate is overwritten without a victim, since it holds no bit. The head waits in a cycle in
-  // which a displaced summary way folds into an entry, which then takes the fold's map on the merge path.
-  assign folding = |fold;
+  // which a fold is written, because the fold's map takes the merge path.
   assign may_consume = head_valid & ~head_pending & ~folding;
   assign merge = may_consume & any_hit;
   assign allocate = may_consume & ~any_hit & ~hold & (~candidate_dirty | victim_room);
   assign head_consume = merge | allocate;
   assign victim_push = allocate & candidate_dirty;
+  assign fold_pushed = |(fold_decided & allocate_select);
   assign allocation = allocate;
 
   always_comb begin
@@ -125,7 +134,7 @@ module l2re_part_coalescing_buffer
 
   always_comb begin
     for (int i = 0; i < CB_DEPTH; i++) begin
-      write_select[i] = merge_select[i] | fold[i];
+      write_select[i] = merge_select[i] | fold_write[i];
       entry_enable[i] = write_select[i] | allocate_select[i] | emit[i];
       if (allocate_select[i]) begin
         page_next[i] = head_page;
@@ -149,7 +158,9 @@ module l2re_part_coalescing_buffer
       pending_q <= '0;
       emitted_valid_q <= '0;
       pointer_q <= '0;
+      allocated_q <= '0;
     end else begin
+      allocated_q <= allocate_select;
       for (int i = 0; i < CB_DEPTH; i++) begin
         if (allocate_select[i]) begin
           entry_valid_q[i] <= 1'b1;
@@ -157,7 +168,7 @@ module l2re_part_coalescing_buffer
           entry_valid_q[i] <= 1'b0;
         end
         if (pass_start) begin
-          pending_q[i] <= entry_valid_q[i] & ((|entry_map[i]) | write_select[i]) & in_range[i];
+          pending_q[i] <= entry_valid_q[i] & ((|entry_map[i]) | write_select[i] | fold_decided[i]) & in_range[i];
         end else if (emit[i]) begin
           pending_q[i] <= 1'b0;
         end

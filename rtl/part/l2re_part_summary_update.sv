@@ -27,6 +27,7 @@ module l2re_part_summary_update
   input  logic [SENT_SOURCES-1:0]             source_pending,
   input  logic [SENT_SOURCES-1:0]             sent_valid,
   input  logic [SENT_SOURCES-1:0][MAP_W-1:0]  sent_map,
+  output logic [SENT_SOURCES-1:0]             fold_decided,
   output logic [SENT_SOURCES-1:0]             fold,
   output logic [MAP_W-1:0]                    fold_map,
   output logic                                write_valid,
@@ -113,6 +114,7 @@ module l2re_part_summary_update
   logic              fold_source;
   logic              fold_issue;
   logic              trim;
+  logic [MAP_W-1:0]  way_fold_map;
   logic [MAP_W-1:0]  flush_map;
   logic [1:0]        covered;
   logic [1:0]        send;
@@ -145,7 +147,7 @@ module l2re_part_summary_update
         d_walker_q <= issue_walker;
         d_set_q <= issue_set;
         d_tag_q <= issue_tag;
-        d_map_q <= issue_map | (fold_issue ? fold_map : '0);
+        d_map_q <= issue_map | (fold_issue ? way_fold_map : '0);
         d_stamp_q <= issue_stamp;
         d_marked_q <= issue_marked;
       end
@@ -350,18 +352,34 @@ module l2re_part_summary_update
     end
     displace_update = m_valid_q & ~m_walker_q & displace;
     fold_candidates = target ? fold_ok[1] : fold_ok[0];
-    fold = '0;
+    fold_decided = '0;
     for (int i = SENT_SOURCES - 1; i >= 0; i--) begin
       if (fold_candidates[i]) begin
-        fold = '0;
-        fold[i] = displace_update;
+        fold_decided = '0;
+        fold_decided[i] = displace_update;
       end
     end
     fold_source = |fold_candidates;
     fold_issue = displace_update & ~fold_source & (target ? issue_match[1] : issue_match[0]);
-    fold_map = target ? way_map[1] : way_map[0];
+    way_fold_map = target ? way_map[1] : way_map[0];
     trim = walk_active & ~walk_start;
-    flush_map = fold_map & ~(trim ? (target ? way_sent[1] : way_sent[0]) : '0);
+    flush_map = way_fold_map & ~(trim ? (target ? way_sent[1] : way_sent[0]) : '0);
+  end
+
+  // Hand the fold to its source in the next cycle
+  // The source writes it from registers, which keeps the merge stage's compares off its clock gates.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fold <= '0;
+    end else begin
+      fold <= fold_decided;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (displace_update) begin
+      fold_map <= way_fold_map;
+    end
   end
 
   // Leave out of a walker record the segments that the pass sent for the same page

@@ -25,7 +25,9 @@ module l2re_part_victim_buffer
   output logic [1:0]               live,
   output logic [1:0][SET_W-1:0]    next_set,
   input  logic [1:0]               fold,
-  input  logic [MAP_W-1:0]         fold_map
+  input  logic                     fold_pushed,
+  input  logic [MAP_W-1:0]         fold_map,
+  output logic                     fold_pending
 );
 
   logic [1:0] slot_valid_q;
@@ -36,6 +38,8 @@ module l2re_part_victim_buffer
   logic [1:0] in_range;
   logic [1:0] page_clock;
   logic [1:0] map_clock;
+  logic [1:0] pushed_fold_q;
+  logic [1:0] fold_write;
 
   assign room = ~(slot_valid_q[0] & slot_valid_q[1]);
   assign pending = pending_q;
@@ -74,7 +78,9 @@ module l2re_part_victim_buffer
       slot_valid_q <= '0;
       pending_q <= '0;
       emitted_valid_q <= '0;
+      pushed_fold_q <= '0;
     end else begin
+      pushed_fold_q <= push_select & {2{fold_pushed}};
       for (int k = 0; k < 2; k++) begin
         slot_valid_q[k] <= push_select[k] | (slot_valid_q[k] & ~pop_select[k] & ~emit[k]);
         if (pass_start) begin
@@ -91,6 +97,11 @@ module l2re_part_victim_buffer
     end
   end
 
+  // Write a fold decided in the cycle before, or one that a buffer entry pushed in with its page
+  // No slot is issued or emitted while a fold is written.
+  assign fold_write = fold | pushed_fold_q;
+  assign fold_pending = |fold_write;
+
   // Store each slot's page and map behind their own clock gates
   // A fold goes only into a full slot, and a push only into an empty one.
   for (genvar k = 0; k < 2; k++) begin : g_slot
@@ -106,7 +117,7 @@ module l2re_part_victim_buffer
 
     l2re_clock_gate u_map_gate (
       .clk         (clk),
-      .enable      (push_select[k] | fold[k]),
+      .enable      (push_select[k] | fold_write[k]),
       .test_enable (scan_en),
       .gated_clk   (map_clock[k])
     );
