@@ -1574,7 +1574,7 @@ module l2re_tb;
     int overhead;
     int worst;
     int requests;
-    int flush_distances [] = '{1, 2, 3, 4, 5, 6, 8, 12, 40};
+    int flush_distances [] = '{1, 2, 3, 4, 5, 6, 8, 12, 40, 300};
 
     $display("late review 1: summary fills of unmarked sets in flight when the walk starts");
     restart(1'b0);
@@ -1706,7 +1706,7 @@ module l2re_tb;
     $display("late review 5: a page held twice leaves the buffer again while a walk slows the summary updates");
     scenario_victim_held_twice();
 
-    $display("late review 6: an early flush of a page held twice as the release is accepted");
+    $display("late review 6: a displaced way of a page held twice, close to the release and long before it");
     worst = 0;
     foreach (flush_distances[index]) begin
       scenario_flush_at_release(flush_distances[index], overhead);
@@ -1715,6 +1715,7 @@ module l2re_tb;
       end
     end
     $display("FIGURE flush_release_overhead_cycles %0d", worst);
+    check(worst <= 40, $sformatf("release overhead %0d cycles after a displaced way, limit 40", worst));
 
     $display("late review 7: a store waiting at the walk start allocates the entry of a page held twice");
     worst = -1;
@@ -1733,6 +1734,38 @@ module l2re_tb;
     $display("late review 8: a victim sent by the pass, stored again and pushed before the walker reads its set");
     for (int delay = 0; delay < 3; delay++) begin
       scenario_victim_sent_stored_again(delay);
+    end
+
+    // Review of the fold, which runs past the default watchdog
+    watchdog_cycles += 40000;
+    $display("fold review 1: fold across a reallocation of the same tag");
+    for (int gap = 0; gap < 4; gap++) begin
+      scenario_fold_next_set(gap, 1'b0);
+    end
+    for (int gap = 0; gap < 4; gap++) begin
+      scenario_fold_next_set(gap, 1'b1);
+    end
+
+    $display("fold review 2: displacement after the pass, then a second release");
+    scenario_fold_new_stamp(1'b0);
+    scenario_fold_new_stamp(1'b1);
+
+    $display("fold review: ways displaced ahead of their pages' victims, between walks and during walks");
+    scenario_fold_victims(0, 4);
+    scenario_fold_victims(1, 4);
+    scenario_fold_victims(1, 7);
+    scenario_fold_victims(2, 0);
+    scenario_fold_victims(2, 3);
+
+    $display("fold review: an owed way displaced during the walk leaves without what the pass sent");
+    scenario_owed_trim();
+
+    $display("fold review 4: stores racing the fold, between walks and at the walk start");
+    for (int offset = -2; offset < 4; offset++) begin
+      scenario_fold_with_stores(offset, -1);
+    end
+    for (int distance = 0; distance < 6; distance++) begin
+      scenario_fold_with_stores(0, distance);
     end
   endtask
 
@@ -1876,7 +1909,8 @@ module l2re_tb;
   // Displace a page's summary way around the release, while the page is held again in the buffer
   // P fills way 0 of its set and R way 1, so the replacement bit names P. Q waits at the round-robin
   // pointer, and the last store before the release opens a new page of the set, which pushes Q into the
-  // summary. Q's update displaces P as an early flush, and the pass then sends P's buffer entry again.
+  // summary. Q's update displaces P, whose way must fold into P's buffer entry, or the pass sends P's
+  // segments again after an early flush.
   task automatic scenario_flush_at_release(int distance, output int overhead);
     logic [PAGE_W-1:0] page;
     logic [PAGE_W-1:0] neighbour;
@@ -2032,6 +2066,389 @@ module l2re_tb;
     put_release(OP_SCOPE);
     wait_completions();
     clean_release();
+  endtask
+
+  // Reallocate the pointer entry of page Q to page X of the next set, which has the same tag, while an
+  // update of Q's set is between its register and merge stages, and let that update displace Q's way.
+  // Two pushes ahead of X delay the update so that the store to X lands in its register stage at gap 0.
+  // With walking set, a range walk over other pages runs meanwhile, and its reads can keep Q's victim in
+  // its slot past the merge. Q's buffered segments overlap its way's, so an early flush in place of a
+  // fold shows as a segment requested again by the next release.
+  task automatic scenario_fold_next_set(int gap, bit walking);
+    logic [PAGE_W-1:0] page;
+    logic [PAGE_W-1:0] neighbour;
+    logic [PAGE_W-1:0] other;
+    logic [PAGE_W-1:0] displacer;
+    longint start;
+    longint accepted;
+    l2re_release entry;
+    page = page_at(2600, 45);
+    neighbour = page_at(2600, 46);
+    other = page_at(2601, 45);
+    displacer = page_at(2602, 45);
+    restart(1'b0);
+
+    // Mark sets for the range walk
+    if (walking) begin
+      for (int set = 0; set < 120; set++) begin
+        put_store(0, page_at(2607, 80 + set), 1);
+      end
+    end
+
+    // Fill set 45 with Q in way 0 and O in way 1, so that the replacement bit names Q
+    for (int segment = 0; segment < 32; segment++) begin
+      put_store(0, page, segment);
+    end
+    put_store(0, other, 1);
+    for (int index = 0; index < 16; index++) begin
+      put_store(0, page_at(2603, 100 + index), 1);
+    end
+
+    // Hold a pusher, Z and Q again from the pointer on, then turn the pointer back to the pusher
+    put_store(0, page_at(2604, 60), 1);
+    put_store(0, displacer, 2);
+    for (int segment = 16; segment < 48; segment++) begin
+      put_store(0, page, segment);
+    end
+    for (int index = 0; index < 13; index++) begin
+      put_store(0, page_at(2605, 150 + index), 1);
+    end
+    wait_stores();
+    wait_quiet();
+    if (walking) begin
+      send_release(OP_RANGE, page_at(2607, 0), page_at(2607, 255), accepted);
+    end
+
+    // Push the pusher and Z with two new pages, then allocate Q's entry for X
+    start = cycle + 4;
+    wait_cycle(start);
+    put_store(0, page_at(2606, 70), 1);
+    put_store(0, page_at(2606, 71), 1);
+    wait_cycle(start + 4 + gap);
+    put_store(0, neighbour, 50);
+    wait_stores();
+    wait_completions();
+    if (walking) begin
+      entry = sb.last_release;
+      $display("  X accepted %0d cycles after the second new page, range walk: %0d requests for %0d dirty pairs",
+               last_accept[0] - start - 1, entry.requests, entry.dirty_pairs);
+      sb.check_requested(entry, "range walk while a fold follows a reallocation");
+    end else begin
+      $display("  X accepted %0d cycles after the second new page", last_accept[0] - start - 1);
+    end
+
+    // Release and count Q's requests
+    release_page_once("page of the next set reallocated before a fold", page);
+  endtask
+
+  // Count the pairs of one page that were dirty when a release was accepted
+  function automatic int page_pairs(l2re_release entry, logic [PAGE_W-1:0] page);
+    int count = 0;
+    foreach (entry.dirty_at_accept[key]) begin
+      if (key_page(key) == page) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Run a scope release alone and check that it requests each dirty pair of a page once and loses none
+  task automatic release_page_once(string what, logic [PAGE_W-1:0] page);
+    l2re_release entry;
+
+    // Let the last updates and their early flushes leave first
+    tick(40);
+    wait_quiet();
+    watch_page = page;
+    watch_requests = 0;
+    watch_on = 1'b1;
+    put_release(OP_SCOPE);
+    wait_accepted();
+    entry = sb.last_release;
+    wait_completions();
+    watch_on = 1'b0;
+    $display("  next release: %0d requests for %0d dirty pairs, page requested %0d times for %0d pairs", entry.requests,
+             entry.dirty_pairs, watch_requests, page_pairs(entry, page));
+    sb.check_requested(entry, what);
+    check(entry.requested.num() == entry.dirty_pairs && entry.repeats == 0,
+          $sformatf("%s: %0d pairs requested, %0d of them again, for %0d dirty pairs", what, entry.requested.num(),
+                    entry.repeats, entry.dirty_pairs));
+    check(watch_requests == page_pairs(entry, page),
+          $sformatf("%s: page requested %0d times for %0d dirty pairs", what, watch_requests, page_pairs(entry, page)));
+    wait_quiet();
+  endtask
+
+  // Open Q during a long scope walk R1, after its pass, so that Q's way carries the new stamp. Then hold Q
+  // again in the buffer with the same 64 segments and displace Q's way during R1 or after it. The way must
+  // fold into Q's entry, so that R2 requests each segment once. An early flush would request the buffered
+  // copies before R2 and R2 would send them again, far past the bound.
+  task automatic scenario_fold_new_stamp(bit after);
+    logic [PAGE_W-1:0] page;
+    logic [PAGE_W-1:0] other;
+    logic [PAGE_W-1:0] pusher;
+    longint accepted;
+    int first_cycles;
+    int overhead;
+    page = page_at(2620, 120);
+    other = page_at(2621, 120);
+    pusher = page_at(2622, 120);
+    restart(1'b0);
+
+    // Mark sets on every port, so that the merge paces a long walk
+    for (int set = 0; set < 250; set++) begin
+      if (set != 120) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          put_store(bank, page_at(2623, set), set % 64);
+        end
+      end
+    end
+    wait_stores();
+    wait_quiet();
+    send_release(OP_SCOPE, '0, '0, accepted);
+
+    // Fill Q into way 0 and O into way 1 of set 120 after the pass, and leave Z at the pointer
+    wait_cycle(accepted + 30);
+    for (int segment = 0; segment < 64; segment++) begin
+      put_store(0, page, segment);
+    end
+    put_store(0, other, 1);
+    for (int index = 0; index < 14; index++) begin
+      put_store(0, page_at(2624, 130 + index), 1);
+    end
+    put_store(0, pusher, 2);
+    for (int segment = 0; segment < 64; segment++) begin
+      put_store(0, page, segment);
+    end
+    for (int index = 0; index < 14; index++) begin
+      put_store(0, page_at(2625, 150 + index), 1);
+    end
+    wait_stores();
+    if (after) begin
+      wait_completions();
+    end
+
+    // Push Z, whose update displaces Q's way
+    put_store(0, page_at(2626, 170), 1);
+    wait_stores();
+    wait_completions();
+    wait_quiet();
+
+    // Release with no stores and count Q
+    watch_page = page;
+    watch_requests = 0;
+    watch_on = 1'b1;
+    measure_release(after ? "  way displaced after R1, R2" : "  way displaced during R1, R2", OP_SCOPE, '0, '0,
+                    first_cycles, overhead);
+    watch_on = 1'b0;
+    $display("  Z pushed %0d cycles after R1 was accepted, Q requested %0d times by R2", last_accept[0] + 1 - accepted,
+             watch_requests);
+    check(overhead >= 0 && overhead <= 40, $sformatf("R2 overhead %0d cycles, limit 40", overhead));
+    check(watch_requests == 64, $sformatf("Q requested %0d times by R2, expected 64", watch_requests));
+    check(sb.last_release.repeats == 0, $sformatf("%0d segments requested twice by R2", sb.last_release.repeats));
+  endtask
+
+  // Displace the way of page P by the update of page Q, which is pushed just ahead of P's own victim
+  // Sets 240 to 247 each hold P in way 0 and N in way 1, and Q and P again wait in consecutive entries from
+  // the pointer on. New pages then push each Q and its P, accepted 1 to 5 cycles apart. Between walks P's
+  // victim is issued in Q's merge cycle, or P's entry takes the fold. During a range walk that leaves these
+  // sets alone, the walker's reads keep P in its victim slot past Q's merge. During a scope walk P's way is
+  // owed and may fold into none of these, so it leaves as an early flush.
+  task automatic scenario_fold_victims(int mode, int delay);
+    int apart [4] = '{1, 2, 3, 5};
+    longint accepted;
+    longint start;
+    longint pushed;
+    l2re_release entry;
+    string walk;
+    restart(1'b0);
+
+    // Mark sets below 240 with two pages each, so that the walker reaches the pages late and its reads, which
+    // can make two records, run short of record slots now and then
+    for (int set = 0; set < 200; set++) begin
+      put_store(0, page_at(2643, set), set % 64);
+      put_store(0, page_at(2647, set), set % 64);
+    end
+
+    // Fill each set with P and N, then hold Q and P again
+    for (int index = 0; index < 8; index++) begin
+      for (int segment = 0; segment < 12; segment++) begin
+        put_store(0, page_at(2640, 240 + index), segment);
+      end
+      put_store(0, page_at(2641, 240 + index), 1);
+    end
+    for (int index = 0; index < 8; index++) begin
+      put_store(0, page_at(2642, 240 + index), 2);
+      for (int segment = 8; segment < 16; segment++) begin
+        put_store(0, page_at(2640, 240 + index), segment);
+      end
+    end
+    wait_stores();
+    wait_quiet();
+
+    // Start the walk, and store every Q and P again once its pass has emitted them
+    if (mode == 1) begin
+      send_release(OP_RANGE, page_at(2643, 0), page_at(2643, 255), accepted);
+    end else if (mode == 2) begin
+      send_release(OP_SCOPE, '0, '0, accepted);
+      wait_cycle(accepted + 24);
+      for (int index = 0; index < 8; index++) begin
+        put_store(0, page_at(2642, 240 + index), 3);
+        put_store(0, page_at(2640, 240 + index), 60);
+      end
+      wait_stores();
+      start = last_accept[0] + delay;
+    end else begin
+      accepted = cycle;
+    end
+    entry = sb.last_release;
+    if (mode != 2) begin
+      start = accepted + delay;
+    end
+
+    // Push each Q and its P with new pages, accepted 1, 2, 3 or 5 cycles apart
+    for (int index = 0; index < 8; index++) begin
+      wait_cycle(start);
+      put_store(0, page_at(2646, 100 + 2 * index), 1);
+      if (apart[index % 4] == 1) begin
+        put_store(0, page_at(2646, 101 + 2 * index), 1);
+        wait_stores();
+      end else begin
+        wait_stores();
+        pushed = last_accept[0];
+        wait_cycle(pushed + apart[index % 4]);
+        put_store(0, page_at(2646, 101 + 2 * index), 1);
+        wait_stores();
+      end
+      if (index == 0) begin
+        $display("  first pushes accepted %0d cycles after the start or the release", last_accept[0] - accepted);
+      end
+      start = last_accept[0] + 8;
+    end
+    wait_completions();
+    case (mode)
+      1: walk = "range walk";
+      2: walk = "scope walk";
+      default: walk = "no walk";
+    endcase
+    if (mode != 0) begin
+      $display("  %s: %0d requests for %0d dirty pairs", walk, entry.requests, entry.dirty_pairs);
+      sb.check_requested(entry, $sformatf("ways displaced ahead of their pages' victims during a %s", walk));
+    end
+    release_page_once($sformatf("fold of a way into its page's victim, %s", walk), page_at(2640, 240));
+  endtask
+
+  // Displace a way that a scope walk owes after the pass has emitted its page's entry, which stays in place
+  // with its sent flag. The way can fold nowhere, and its early flush must leave out what the pass sent, so
+  // that the walk requests each of the page's segments once.
+  task automatic scenario_owed_trim();
+    logic [PAGE_W-1:0] page;
+    logic [PAGE_W-1:0] pusher;
+    l2re_release entry;
+    page = page_at(2660, 250);
+    pusher = page_at(2662, 250);
+    restart(1'b0);
+
+    // Mark sets below P's, fill set 250 with P and N, and hold Q at the pointer and P again behind it
+    for (int set = 0; set < 200; set++) begin
+      put_store(0, page_at(2663, set), 1);
+    end
+    for (int segment = 0; segment < 48; segment++) begin
+      put_store(0, page, segment);
+    end
+    put_store(0, page_at(2661, 250), 1);
+    for (int index = 0; index < 16; index++) begin
+      put_store(0, page_at(2664, 200 + index), 1);
+    end
+    put_store(0, pusher, 2);
+    for (int segment = 32; segment < 48; segment++) begin
+      put_store(0, page, segment);
+    end
+    for (int index = 0; index < 14; index++) begin
+      put_store(0, page_at(2665, 220 + index), 1);
+    end
+    wait_stores();
+    wait_quiet();
+
+    // Store Q again after the pass and push it
+    watch_page = page;
+    watch_requests = 0;
+    watch_on = 1'b1;
+    put_release(OP_SCOPE);
+    wait_accepted();
+    entry = sb.last_release;
+    tick(24);
+    put_store(0, pusher, 3);
+    put_store(0, page_at(2666, 240), 1);
+    wait_stores();
+    wait_completions();
+    watch_on = 1'b0;
+    $display("  scope walk: %0d requests for %0d dirty pairs, P requested %0d times for %0d pairs", entry.requests,
+             entry.dirty_pairs, watch_requests, page_pairs(entry, page));
+    sb.check_requested(entry, "owed way displaced after its entry was sent");
+    check(watch_requests == page_pairs(entry, page),
+          $sformatf("owed way displaced after its entry was sent: P requested %0d times for %0d pairs", watch_requests,
+                    page_pairs(entry, page)));
+    release_page_once("owed way displaced after its entry was sent", page);
+  endtask
+
+  // Stream stores to P while Q's update folds P's way into P's buffer entry, so that a store to P waits in
+  // the head in the cycle of the fold. A release distance of 0 to 5 moves the fold into the first cycles of
+  // a walk.
+  task automatic scenario_fold_with_stores(int offset, int distance);
+    logic [PAGE_W-1:0] page;
+    logic [PAGE_W-1:0] neighbour;
+    logic [PAGE_W-1:0] pusher;
+    longint start;
+    l2re_release entry;
+    page = page_at(2650, 250);
+    neighbour = page_at(2651, 250);
+    pusher = page_at(2652, 250);
+    restart(1'b0);
+
+    // Fill set 250 with P in way 0 and N in way 1
+    for (int segment = 0; segment < 32; segment++) begin
+      put_store(0, page, segment);
+    end
+    put_store(0, neighbour, 1);
+    for (int index = 0; index < 16; index++) begin
+      put_store(0, page_at(2653, 100 + index), 1);
+    end
+
+    // Hold Q at the pointer and P again behind it
+    put_store(0, pusher, 2);
+    for (int segment = 24; segment < 40; segment++) begin
+      put_store(0, page, segment);
+    end
+    for (int index = 0; index < 14; index++) begin
+      put_store(0, page_at(2654, 120 + index), 1);
+    end
+    wait_stores();
+    wait_quiet();
+
+    // Push Q and stream stores to P through its merge
+    start = cycle + 4;
+    wait_cycle(start);
+    put_store(0, page_at(2655, 140), 1);
+    wait_cycle(start + offset);
+    for (int segment = 40; segment < 64; segment++) begin
+      put_store(0, page, segment);
+    end
+    if (distance >= 0) begin
+      wait_cycle(start + distance);
+      put_release(OP_SCOPE);
+      wait_accepted();
+      entry = sb.last_release;
+    end
+    wait_stores();
+    wait_completions();
+    if (distance >= 0) begin
+      $display("  stores from %0d cycles after the push, release %0d cycles after it: %0d requests for %0d dirty pairs",
+               offset, distance, entry.requests, entry.dirty_pairs);
+      sb.check_requested(entry, "release while stores race the fold");
+    end else begin
+      $display("  stores from %0d cycles after the push", offset);
+    end
+    release_page_once("stores merging in the cycle of a fold", page);
   endtask
 
   // Pages of the protocol model scenarios
