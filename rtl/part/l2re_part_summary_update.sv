@@ -107,6 +107,13 @@ module l2re_part_summary_update
   logic [SENT_SOURCES-1:0] sent_match [2];
   logic [MAP_W-1:0]  way_sent [2];
   logic [1:0]        owed;
+  logic [1:0]        read_valid;
+  logic [1:0]        read_stamp;
+  logic [MAP_W-1:0]  read_map [2];
+  logic [PAGE_W-1:0] read_page [2];
+  logic [1:0]        read_hit;
+  logic              read_replacement;
+  logic              read_displace;
   logic [SENT_SOURCES-1:0] fold_ok [2];
   logic [1:0]        issue_match;
   logic              displace_update;
@@ -340,18 +347,38 @@ module l2re_part_summary_update
     end
   end
 
+  // Find an update's displacement on the row as read
+  // A row forwarded from the write one ahead never has a way displaced, because only a walker visit can be
+  // one ahead of an update, and a visit that changes a row empties a way of it. So the displaced way is
+  // taken from the registered row, which keeps the forwarding mux off the paths into the record FIFO.
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      read_valid[k] = m_tag_row_q[k*WAY_W + TAG_W];
+      read_stamp[k] = m_tag_row_q[k*WAY_W + TAG_W + 1];
+      read_map[k] = m_bitmap_row_q[k*MAP_W +: MAP_W];
+      read_page[k] = {read_tag[k], m_set_q};
+      read_hit[k] = read_valid[k] & (read_tag[k] == m_tag_q);
+    end
+    read_replacement = m_tag_row_q[REPLACEMENT_BIT];
+    read_displace = ~read_hit[0] & ~read_hit[1] & read_valid[0] & read_valid[1];
+  end
+
   // Choose where a displaced way goes
   // A way that the running walk owes folds only into a source that the pass has flagged and not yet
   // emitted, since any other source leaves after the walk. The update issued in this cycle takes the
   // fold only when the way is not owed, because its fill carries the current stamp.
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      owed[k] = walk_active & ~walk_start & emit[k];
+      if (walk_scope) begin
+        owed[k] = walk_active & ~walk_start & (read_stamp[k] != epoch);
+      end else begin
+        owed[k] = walk_active & ~walk_start & (read_page[k] >= walk_first) & (read_page[k] <= walk_last);
+      end
       fold_ok[k] = page_match[k] & source_live & (source_pending | {SENT_SOURCES{~owed[k]}});
       issue_match[k] = issue_valid & ~issue_walker & (issue_set == m_set_q) & (issue_tag == read_tag[k]) & ~owed[k];
     end
-    displace_update = m_valid_q & ~m_walker_q & displace;
-    fold_candidates = target ? fold_ok[1] : fold_ok[0];
+    displace_update = m_valid_q & ~m_walker_q & read_displace & ~forward_to_merge;
+    fold_candidates = read_replacement ? fold_ok[1] : fold_ok[0];
     fold_decided = '0;
     for (int i = SENT_SOURCES - 1; i >= 0; i--) begin
       if (fold_candidates[i]) begin
@@ -360,10 +387,10 @@ module l2re_part_summary_update
       end
     end
     fold_source = |fold_candidates;
-    fold_issue = displace_update & ~fold_source & (target ? issue_match[1] : issue_match[0]);
-    way_fold_map = target ? way_map[1] : way_map[0];
+    fold_issue = displace_update & ~fold_source & (read_replacement ? issue_match[1] : issue_match[0]);
+    way_fold_map = read_replacement ? read_map[1] : read_map[0];
     trim = walk_active & ~walk_start;
-    flush_map = way_fold_map & ~(trim ? (target ? way_sent[1] : way_sent[0]) : '0);
+    flush_map = way_fold_map & ~(trim ? (read_replacement ? way_sent[1] : way_sent[0]) : '0);
   end
 
   // Hand the fold to its source in the next cycle
@@ -402,7 +429,7 @@ module l2re_part_summary_update
       record1_valid = m_valid_q & send[0] & send[1];
     end else begin
       record0_valid = displace_update & ~fold_source & ~fold_issue & (|flush_map);
-      record0_page = target ? way_page[1] : way_page[0];
+      record0_page = read_replacement ? read_page[1] : read_page[0];
       record0_map = flush_map;
       record1_valid = 1'b0;
     end
