@@ -13,6 +13,9 @@ synth_run = $(SYNTH) $(synth_script)
 # Layout
 # A stage script reads its settings from the environment (FLOW_*).
 pnr_run = $(PNR) -exit
+# Settings of the router's own repair for the partition's timing ECO, sourced by eco/repair.tcl
+eco_repair_hook_l2re_part := tools/eco_repair_hook.tcl
+eco_repair_hook_l2re_top :=
 
 # Equivalence
 # The checker refuses inputs in its working folder and paths through links, so each job runs in the real
