@@ -47,8 +47,8 @@ $(1)_A0_FINAL := $(BUILD)/$(1)/final
 $(1)_B0_DIR := $(BUILD)/$(1)_b0
 
 # Repair on the routed A0 database
-$$($(1)_B0_DIR)/eco_1_repair.odb: $(call stamp,$$($(1)_A0_FINAL)/$(1).odb $$($(1)_A0_FINAL)/$(1).spef eco/repair.tcl flow/$(1).tcl flow/sdc/$(1).sdc $(STAGE_COMMON) $(B0_DEPS_$(1)))
-	$(call run_b0_stage,$(1),eco_1_repair,eco/repair.tcl,$(call b0_tree_env,$(1)) FLOW_INPUT=$$($(1)_A0_FINAL)/$(1).odb ECO_SPEF=$$($(1)_A0_FINAL)/$(1).spef)
+$$($(1)_B0_DIR)/eco_1_repair.odb: $(call stamp,$$($(1)_A0_FINAL)/$(1).odb $$($(1)_A0_FINAL)/$(1).spef eco/repair.tcl flow/$(1).tcl flow/sdc/$(1).sdc $(STAGE_COMMON) $(B0_DEPS_$(1)) $(eco_repair_hook_$(1)))
+	$(call run_b0_stage,$(1),eco_1_repair,eco/repair.tcl,$(call b0_tree_env,$(1)) FLOW_INPUT=$$($(1)_A0_FINAL)/$(1).odb ECO_SPEF=$$($(1)_A0_FINAL)/$(1).spef FLOW_REPAIR_HOOK=$(eco_repair_hook_$(1)))
 
 # Detailed route of the changed nets
 $$($(1)_B0_DIR)/eco_2_route.odb: $(call stamp,$$($(1)_B0_DIR)/eco_1_repair.odb eco/route.tcl flow/$(1).tcl $(STAGE_COMMON))

@@ -40,6 +40,8 @@ set setup_margin_eco 20
 # Repair the top with a margin of 5 ps only, because at 1000 ps many of its merge and sequencer paths lie
 # within 20 ps of the limit, and repairing them all changed 8% of its cells.
 if {$level eq "l2re_top"} { set setup_margin_eco 5 }
+# Apply the repair settings that the build gives for this level
+if {[info exists ::env(FLOW_REPAIR_HOOK)] && $::env(FLOW_REPAIR_HOOK) ne ""} { source $::env(FLOW_REPAIR_HOOK) }
 repair_timing -setup -setup_margin $setup_margin_eco -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
   -skip_last_gasp
 
