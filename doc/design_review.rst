@@ -419,9 +419,12 @@ entry, the issued victim, resets and stamps, and reported five faults.
        empty, and an entry allocated in the register-stage cycle was not
        compared.
      - minor
-     - The head store now waits in a cycle with a fold into the buffer, so no
-       entry is reallocated under a fold and the pointer needs no exception.
-       The second window closes with the fix of finding 1.
+     - The pointer needs no exception: an entry that a store reallocates in
+       the fold's decision cycle pushes its victim, which takes the fold, and
+       an entry reallocated without a victim cannot hold a displaced way's
+       page (specification, Displaced ways of buffered pages). The head store
+       waits in the cycle in which the fold is written. The second window
+       closes with the fix of finding 1.
      - ``test=late_review`` (stores racing the fold)
    * - 5
      - Wording: "between walks" left the time after reset open; the rule that

@@ -515,15 +515,16 @@ the open epoch never belongs to an outstanding release, with at most two
 releases in flight. The liveness runs are cut further, because that check
 takes about six times as long as the search: the message model to one segment
 per page, and the pipeline model to one buffer entry and one victim entry.
-These figures come from one run with four threads.
+These figures come from one run of ``make model`` with four threads, on the
+model as of commit 3b8a42a.
 
 ================================  ===========  ========  ======
 run                               states       time (s)  result
 ================================  ===========  ========  ======
-``release_messages``              10,884,528   42        pass
+``release_messages``              10,884,528   43        pass
 ``release_messages_liveness``     689,232      9         pass
-``partition_pipeline``            8,480,017    121       pass
-``partition_pipeline_liveness``   1,284,337    65        pass
+``partition_pipeline``            7,464,693    101       pass
+``partition_pipeline_liveness``   1,236,333    62        pass
 ================================  ===========  ========  ======
 
 Each fix that the models check is also taken out once, and the run must then
@@ -644,6 +645,12 @@ it.
   about 967 ps in RVT, so the compares of the next heads are precomputed. It is
   the first path to watch for B0.
 * The issue stage searches 64 bits for the next segment.
+* An update's early flush, trimmed by the sent maps, enters the record FIFO
+  from the merge stage. It takes the displaced way from the registered row,
+  not the forwarded one, and a fold is written in the next cycle from
+  registers, so that neither the forwarding mux nor the fold's compares reach
+  the record FIFO or the buffer entries' clock gates. At 1000 ps this path
+  set the partition's B0 repair (run c6).
 
 Every SRAM output is registered before use. The SRAMs have a typical timing
 view only (218 ps clock to output, 50 ps setup), so every timing figure of a
@@ -947,8 +954,14 @@ Outlines at RTL freeze
 
 At RTL freeze the outlines are those above, derived from the routed cell
 area at 56% utilisation: 72.16 x 150.16 um (10,835.5 um2) for the
-partition's die and 307.15 x 207 um (63,580.5 um2) for the top's. They can
-join the limits as goals on ``die_area_um2``.
+partition's die and 307.15 x 207 um (63,580.5 um2) for the top's. They are
+goals on ``die_area_um2`` in the limits.
+
+The fold of displaced ways, which came after the freeze, adds logic, timing
+buffers and hold buffers, and the partition's routed cells now fill 60.6% of
+the core outside the SRAMs (run f7). The outline is locked, so the partition
+misses the utilisation target of 56% by 4.6 points. The run record c6 gives
+the breakdown.
 
 Pin counts
 ----------
@@ -1054,11 +1067,16 @@ gives it a buffer tree.
 RTL freeze
 ==========
 
-The RTL is frozen at commit e1facd6, which brought in the sent maps of the
-first pass. Both levels were built from it to GDS at the outlines given under
-"Outlines at RTL freeze". From here on an RTL change needs a reason from a
-sign-off report, a review finding or a failing test, and is made as a patch
-of the ECO revision, so that the frozen RTL still rebuilds A0.
+The RTL was frozen at commit e1facd6, which brought in the sent maps of the
+first pass, and both levels were built from it to GDS at the outlines given
+under "Outlines at RTL freeze". One change followed, for a failing sign-off
+goal: the scope release bound was missed by 34 cycles when a buffered page's
+summary way left as an early flush (design review, review of the sent maps,
+finding 1). The fold of displaced ways (commits 2e3b123, 3b8a42a and c7fd355)
+fixes it, and both revisions were rebuilt from it at the same outlines. From
+here on an RTL change needs a reason from a sign-off report, a review finding
+or a failing test. A change asked for as an ECO is made as a patch of the ECO
+revision, so that the frozen RTL still rebuilds A0.
 
 Revision B0
 ===========
