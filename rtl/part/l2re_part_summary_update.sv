@@ -124,6 +124,7 @@ module l2re_part_summary_update
   logic [MAP_W-1:0]  way_fold_map;
   logic [MAP_W-1:0]  flush_map;
   logic [1:0]        covered;
+  logic [1:0]        covered_read;
   logic [1:0]        send;
   logic [MAP_W-1:0]  send_map [2];
 
@@ -414,7 +415,8 @@ module l2re_part_summary_update
   // then. A way with nothing left makes no record.
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      covered[k] = ~forward_to_merge & ((m_bitmap_row_q[k*MAP_W +: MAP_W] & ~way_sent[k]) == '0);
+      covered_read[k] = (m_bitmap_row_q[k*MAP_W +: MAP_W] & ~way_sent[k]) == '0;
+      covered[k] = ~forward_to_merge & covered_read[k];
       send[k] = emit[k] & ~covered[k];
       send_map[k] = forward_to_merge ? way_map[k] : (way_map[k] & ~way_sent[k]);
     end
@@ -428,7 +430,8 @@ module l2re_part_summary_update
       record0_map = send[0] ? send_map[0] : send_map[1];
       record1_valid = m_valid_q & send[0] & send[1];
     end else begin
-      record0_valid = displace_update & ~fold_source & ~fold_issue & (|flush_map);
+      record0_valid = displace_update & ~fold_source & ~fold_issue
+                      & ~(trim & (read_replacement ? covered_read[1] : covered_read[0]));
       record0_page = read_replacement ? read_page[1] : read_page[0];
       record0_map = flush_map;
       record1_valid = 1'b0;
