@@ -125,6 +125,29 @@ $(addprefix flat-b0-,$(FLAT_RUNS)): flat-b0-%: $(FLAT_B0_INPUTS)
 	  > $(FLAT_B0_DIR)/$*.log 2>&1; status=$$?; grep "^flat:" $(FLAT_B0_DIR)/$*.log; \
 	  if [ $$status -ne 0 ]; then grep -v "^flat:" $(FLAT_B0_DIR)/$*.log | tail -3; exit 1; fi
 
+# Own checks of B0
+# The scan shift and the four-state reset run by the A0 targets on the B0 netlists. The layout figures of each
+# B0 database go to the B0 logs.
+.PHONY: own-checks-b0 figures-b0-l2re_part figures-b0-l2re_top
+figures-b0-l2re_part: $(PART_B0_DIR)/final/l2re_part.odb
+	@echo "== l2re_part B0 layout_figures"
+	@mkdir -p $(PART_B0_DIR)/logs
+	@$(call check_env,l2re_part,$<) $(pnr_run) scripts/layout_figures.tcl > $(PART_B0_DIR)/logs/layout_figures.log 2>&1; \
+	  status=$$?; grep "^figures:\|^FAIL" $(PART_B0_DIR)/logs/layout_figures.log; exit $$status
+figures-b0-l2re_top: $(TOP_B0_DIR)/final/l2re_top.odb
+	@echo "== l2re_top B0 layout_figures"
+	@mkdir -p $(TOP_B0_DIR)/logs
+	@$(call check_env,l2re_top,$<) $(pnr_run) scripts/layout_figures.tcl > $(TOP_B0_DIR)/logs/layout_figures.log 2>&1; \
+	  status=$$?; grep "^figures:\|^FAIL" $(TOP_B0_DIR)/logs/layout_figures.log; exit $$status
+
+own-checks-b0: b0
+	@status=0; \
+	  $(MAKE) --no-print-directory -k scan-shift-l2re_part scan-shift-l2re_top reset-sim SIM_DIR=$(BUILD)/sim_b0 \
+	    PART_NETLIST=$(PART_B0_DIR)/final/l2re_part.v TOP_NETLIST=$(TOP_B0_DIR)/final/l2re_top.v || status=1; \
+	  $(MAKE) --no-print-directory -k flat-timing-b0 figures-b0-l2re_part figures-b0-l2re_top \
+	    b0-changes-l2re_part b0-changes-l2re_top || status=1; \
+	  exit $$status
+
 # Sign-off of B0
 # The partition is judged before the top, whose configuration reads the partition's report. The build folder
 # is passed relative to the project, because a run lists only inputs within that reach, and the top's levels
@@ -138,5 +161,5 @@ signoff-b0: b0
 	    --out $(BUILD)/signoff/l2re_part_b0 || status=1; \
 	  $(SIGNOFF) run signoff/l2re_top_b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_B0_FLAGS) -D build=$(SIGNOFF_B0_BUILD) \
 	    -D part_report=$(SIGNOFF_B0_BUILD)/signoff/l2re_part_b0/report.json --out $(BUILD)/signoff/l2re_top_b0 || status=1; \
-	  $(MAKE) --no-print-directory -k flat-timing-b0 || status=1; \
+	  $(MAKE) --no-print-directory -k own-checks-b0 || status=1; \
 	  exit $$status
