@@ -78,6 +78,8 @@ set clock_max_slew 75
 set clock_leaf_sizes {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set clock_leaf_slew 70
 set hold_margin 10
+# Repair the main clock's outputs for 40 ps more hold than their budget (see the top's constraints).
+set output_hold_margin 40
 
 # Routing
 set route_adjustment 0.25

@@ -83,6 +83,17 @@ set_input_delay {*}$main_clock -min 0 $writeback_in
 set_output_delay {*}$main_clock -max [expr {0.45 * $clk_period}] $writeback_out
 set_output_delay {*}$main_clock -min 0 $writeback_out
 
+# Ask the layout for more hold at the main clock's outputs than their budget of 0
+# The layout times the outputs from the mean over the top's own registers, but a port's budget counts from
+# the mean over all the block's registers, which at the fast corner comes up to 40 ps later because the
+# partitions clock late there: flat timing found wb_seg[19] 1.3 ps short of hold. Sign-off and flat timing
+# keep the budget, since only the layout settings set output_hold_margin.
+if {[info exists ::output_hold_margin]} {
+  set_output_delay {*}$main_clock -min [expr {-$::output_hold_margin}] [get_ports $store_out]
+  set_output_delay {*}$main_clock -min [expr {-$::output_hold_margin}] $release_out
+  set_output_delay {*}$main_clock -min [expr {-$::output_hold_margin}] $writeback_out
+}
+
 # Register ring
 set ring_in [get_ports {ring_in_valid ring_in_data[*] ring_out_ready}]
 set ring_out [get_ports {ring_in_ready ring_out_valid ring_out_data[*]}]
