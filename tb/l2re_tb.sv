@@ -162,6 +162,9 @@ module l2re_tb;
   logic [PAGE_W-1:0] watch_page = '0;
   bit watch_on = '0;
   int watch_requests = 0;
+  bit above_on = '0;
+  logic [PAGE_W-1:0] above_limit = '0;
+  int above_requests = 0;
   longint watch_first_cycle = 0;
   int stall_cycles [4] = '{default: 0};
 
@@ -303,6 +306,9 @@ module l2re_tb;
           watch_first_cycle = cycle;
         end
         watch_requests++;
+      end
+      if (above_on && wb_seg[WB_SEG_W-1:SEGMENT_W] > above_limit) begin
+        above_requests++;
       end
     end
 
@@ -1104,6 +1110,7 @@ module l2re_tb;
     range_kept_ways();
     range_aliasing_groups();
     range_victim_at_start();
+    range_entries_above();
   endtask
 
   // Reset the main domain in mid-traffic
@@ -3132,6 +3139,35 @@ module l2re_tb;
     for (int bank = 0; bank < 4; bank++) begin
       put_store(bank, page, 2);
     end
+  endtask
+
+  // Fill every coalescing-buffer entry of every partition with a page above a range release's last page
+  // The release's own pages have left for the summary first, so only its walker sends records.
+  task automatic range_entries_above();
+    logic [PAGE_W-1:0] last;
+
+    $display("range: every buffer entry of every partition holds a page above the range");
+    restart(1'b0);
+    last = page_at(700, 255);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < 4; index++) begin
+        put_store(bank, page_at(700, 16 * bank + index), 3);
+      end
+      for (int index = 0; index < 16; index++) begin
+        put_store(bank, page_at(701, 64 + 16 * bank + index), 7);
+      end
+    end
+    wait_stores();
+    wait_quiet();
+    above_limit = last;
+    above_requests = 0;
+    above_on = 1'b1;
+    put_release(OP_RANGE, page_at(700, 0), last);
+    wait_completions();
+    above_on = 1'b0;
+    check(above_requests == 0,
+          $sformatf("%0d requests for pages above the range's last page %h", above_requests, last));
+    clean_release();
   endtask
 
   // Sweep a range release around the displacement of a page above its range into the victim buffer
