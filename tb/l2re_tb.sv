@@ -1774,6 +1774,67 @@ module l2re_tb;
     for (int distance = 0; distance < 6; distance++) begin
       scenario_fold_with_stores(0, distance);
     end
+
+    $display("fold review: a displaced way folds into each of the sixteen buffer entries");
+    for (int entry = 0; entry < 16; entry++) begin
+      scenario_fold_into_entry(entry);
+    end
+  endtask
+
+  // Fold a displaced summary way of page P into buffer entry ENTRY of partition 0
+  // P and N fill both ways of their set, with the replacement bit on P. Q, stored just before P is stored
+  // again, is pushed out first, and its update displaces P's way while P is held in the chosen entry.
+  task automatic scenario_fold_into_entry(int entry);
+    logic [PAGE_W-1:0] page;
+    logic [PAGE_W-1:0] neighbour;
+    logic [PAGE_W-1:0] pusher;
+    int pointer;
+    l2re_release release_entry;
+
+    page = page_at(2600 + entry, 90);
+    neighbour = page_at(2640 + entry, 90);
+    pusher = page_at(2680 + entry, 90);
+    restart(1'b0);
+
+    // Put P and N into the summary, P first
+    for (int segment = 0; segment < 32; segment++) begin
+      put_store(0, page, segment);
+    end
+    put_store(0, neighbour, 1);
+    for (int index = 0; index < 16; index++) begin
+      put_store(0, page_at(2720 + entry, 100 + index), 1);
+    end
+    pointer = 2;
+
+    // Turn the pointer to the entry before ENTRY, then store Q and P again
+    while (pointer != (entry + 15) % 16) begin
+      put_store(0, page_at(2760 + entry, 120 + pointer), 1);
+      pointer = (pointer + 1) % 16;
+    end
+    put_store(0, pusher, 2);
+    for (int segment = 16; segment < 48; segment++) begin
+      put_store(0, page, segment);
+    end
+
+    // Push Q out, whose update displaces P's way into P's entry
+    for (int index = 0; index < 15; index++) begin
+      put_store(0, page_at(2800 + entry, 140 + index), 1);
+    end
+    wait_stores();
+    wait_quiet();
+
+    watch_page = page;
+    watch_requests = 0;
+    watch_on = 1'b1;
+    put_release(OP_SCOPE);
+    wait_accepted();
+    release_entry = sb.last_release;
+    wait_completions();
+    watch_on = 1'b0;
+    check(watch_requests == 48, $sformatf("page folded into entry %0d requested %0d times, expected 48",
+                                          entry, watch_requests));
+    sb.check_requested(release_entry, $sformatf("fold into entry %0d", entry));
+    wait_quiet();
   endtask
 
   // Hold a page's 64 segments in the summary and its first segments again in the coalescing buffer
