@@ -958,9 +958,9 @@ partition's die and 307.15 x 207 um (63,580.5 um2) for the top's. They are
 goals on ``die_area_um2`` in the limits.
 
 The fold of displaced ways, which came after the freeze, adds logic, timing
-buffers and hold buffers, and the partition's routed cells now fill 60.6% of
+buffers and hold buffers, and the partition's routed cells now fill 59.1% of
 the core outside the SRAMs (run f7). The outline is locked, so the partition
-misses the utilisation target of 56% by 4.6 points. The run record c6 gives
+misses the utilisation target of 56% by 3.1 points. The run record c6 gives
 the breakdown.
 
 Pin counts

@@ -38,6 +38,19 @@ s6     l2re_top   sign-off      +41.1     0         +7.7     0         0      2,
 s7     l2re_part  B0 sign-off   +24.6     0         +9.8     0         0      4,569     s5_freeze_and_b0
 s8     l2re_top   B0 sign-off   +11.2     0         +7.7     0         0      2,952     s5_freeze_and_b0
 r1     l2re_top   bench         n/a       n/a       n/a      n/a       n/a    n/a       s5_freeze_and_b0
+c6     l2re_part  final         +32.0     0         +9.5     0         0      4,873     c6_fold
+f7     l2re_part  final         +32.0     0         +9.5     0         0      4,873     f7_top_flat_timing
+f7     l2re_top   final         +30.8     0         +12.5    0         0      3,040     f7_top_flat_timing
+e4     l2re_part  B0 final      +5.3      0         +9.5     0         0      n/a       s9_fold_signoff
+e4     l2re_top   B0 final      +5.8      0         +12.5    0         0      n/a       s9_fold_signoff
+s9     l2re_part  sign-off      +38.3     0         +9.7     0         0      4,827     s9_fold_signoff
+s10    l2re_top   sign-off      +40.4     0         +11.0    0         0      2,936     s9_fold_signoff
+s11    l2re_part  B0 sign-off   +17.8     0         +9.8     0         0      4,830     s9_fold_signoff
+s12    l2re_top   B0 sign-off   +16.4     0         +11.7    0         0      2,936     s9_fold_signoff
+s13    l2re_part  sign-off      +38.3     0         +9.7     0         0      4,827     s9_fold_signoff
+s14    l2re_top   sign-off      +40.4     0         +11.0    0         0      2,936     s9_fold_signoff
+s15    l2re_part  B0 sign-off   +17.8     0         +9.8     0         0      4,830     s9_fold_signoff
+s16    l2re_top   B0 sign-off   +16.4     0         +11.7    0         0      2,936     s9_fold_signoff
 =====  =========  ============  ========  ========  =======  ========  =====  ========  ================
 
 In rows of both levels the figures are the partition's, except the top's hold in b4 and f2, which set

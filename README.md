@@ -17,57 +17,60 @@ and the design review in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The RTL is frozen at commit e1facd6 (see the specification's RTL freeze section), with the outlines
-derived there from the routed cell area. Both revisions are built to GDS at both levels from that RTL:
-A0 at 960 MHz, and B0 at 1.0 GHz by a timing ECO on the routed A0 databases (`make b0`, scripts in
-`eco/`).
+The RTL was frozen at commit e1facd6. One change followed for a failing sign-off goal: the fold of
+displaced summary ways into buffered entries (commits 2e3b123 to 35053b8), which removes the early-flush
+duplicate that the review of the sent maps found (`flush_release_overhead_cycles` 74 -> 10 cycles
+against 40). The rule was reviewed before the RTL; see the specification's "Displaced ways of buffered
+pages" and the design review. Both revisions are built to GDS at both levels from that RTL at the locked
+outlines: A0 at 960 MHz, and B0 at 1.0 GHz by a timing ECO on the routed A0 databases (`make b0`,
+scripts in `eco/`).
 
-Every sign-off check passed at every level of both revisions: SIGNOFF PASS for the partition (run s5)
-and both B0 levels (runs s7 and s8), and every check of the A0 top (run s6), whose only failing item
-was a pending row left over from a fixed case. The design is still **not signed off**: after those
-runs the bench gained the tests of the review of the sent maps, and one of them shows that the scope
-release bound of D + 40 cycles is missed when a page's summary way leaves as an early flush while the
-page is also in the coalescing buffer (74 cycles against 40). That goal stands open at both top
-configurations and is listed in `signoff/pending`; a run of lock, design, bench, coverage, mutants and
-goals on the merged bench gives OPEN.
+Sign-off: SIGNOFF PASS at `l2re_part` (runs s9 and s13), `l2re_top` (s10, s14), `l2re_part_b0` (s11,
+s15) and `l2re_top_b0` (s12, s16); s13 to s16 repeat the first four with the bench's last two tests.
+`signoff/pending` is empty. The own checks pass on both revisions except one: the
+partition's utilisation is 59.1% of the locked outline against the target of 56%, because the fold added
+logic and repair buffers after the outline was frozen (run records c6 and s9_fold_signoff). That miss
+stays open.
 
 The SRAMs have typical timing views and no layout, so figures that rest on them (paths through the
 SRAMs, power and IR drop) are estimates. Records of the runs are in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Figures come from the runs named (see `runs/README.rst`), built from commit 4a2c889 (layout and
-sign-off configuration; the later commits change only the bench, the goals and the documents). Times
-at SS, 0.63 V, 100 C with 5% OCV and 30 ps setup uncertainty; hold at SS, TT and FF with 8 ps.
+Figures come from the runs named (see `runs/README.rst`), built from commit 74239e5; runs s13 to s16
+(commit f7d2a5f, the same layouts) gave the same figures. Times at SS,
+0.63 V, 100 C with 5% OCV and 30 ps setup uncertainty; hold at SS, TT and FF with 8 ps.
 
 | target | limit | partition | top | run |
 |---|---|---|---|---|
-| A0 main clock, setup slack | 960 MHz (1041.6 ps), slack >= 0 | +37.1 ps | +41.1 ps | s5, s6 |
-| A0 hold slack, every corner | >= 0 | +9.9 ps | +7.7 ps | s5, s6 |
-| B0 main clock, setup slack | 1.0 GHz (1000 ps), slack >= 0 | +24.6 ps | +11.2 ps | s7, s8 |
-| B0 hold slack | >= 0 | +9.8 ps | +7.7 ps | s7, s8 |
-| B0 ECO changes | at most 4% of cells per level | 161 resized, 0.52% | 11 resized, 0.05% | e2, e3 |
-| ring clock | 200 MHz, asynchronous | met | met | s5 to s8 |
-| port budgets (store 40%, release 50%, link 45%, ring 50%) | met at the mean clock arrival | met | met | s5 to s8 |
-| partition utilisation | 56% | 55.9% | n/a | own figures on f5 |
-| channels between partitions | 10 um at most | n/a | 5.17 um | own figures on f5 |
-| SLVT share of cells | 28% at most, both revisions | 0% | 0% | own figures on f5, e2, e3 |
-| static IR drop (3% per rail, shared) | partition 1.8%, top 1.2% | met | met | s5 to s8 (estimate) |
-| routing layers | partition to M6, top to M7 | met | met | s5 to s8 |
-| cells | about 20,000 per partition, 10,000 own at the top | 25,312 (`CB_DEPTH` 16) | 15,005 | synthesis in s5, s6 |
-| die area at RTL freeze | 56% partition utilisation | 10,835.5 um2 | 63,580.5 um2 | s5, s6 |
+| A0 main clock, setup slack | 960 MHz (1041.6 ps), slack >= 0 | +38.3 ps | +40.4 ps | s9, s10 |
+| A0 hold slack, every corner | >= 0 | +9.7 ps | +11.0 ps | s9, s10 |
+| B0 main clock, setup slack | 1.0 GHz (1000 ps), slack >= 0 | +17.8 ps | +16.4 ps | s11, s12 |
+| B0 hold slack | >= 0 | +9.8 ps | +11.7 ps | s11, s12 |
+| B0 ECO changes | at most 4% of cells per level | 206 resized, 2 moved, 0.63% | 7 resized, 0.04% | e4 |
+| flat timing, both modes, slow and fast | slack >= 0 | A0 setup +30.8, hold +9.5 ps; B0 setup +5.3, hold +9.5 ps | | own check on f7, e4 |
+| ring clock | 200 MHz, asynchronous | met | met | s9 to s12 |
+| port budgets (store 40%, release 50%, link 45%, ring 50%) | met at the mean clock arrival | met | met | s9 to s12 |
+| partition utilisation | 56% | **59.1% (miss)** | n/a | own figures on f7 |
+| channels between partitions | 10 um at most | n/a | 5.17 um | own figures on f7 |
+| SLVT share of cells | 28% at most, both revisions | 0% | 0% | own figures on f7, e4 |
+| static IR drop (3% per rail, shared) | partition 1.8%, top 1.2% | met | met | s9 to s12 (estimate) |
+| routing layers | partition to M6, top to M7 | met | met | s9 to s12 |
+| cells | about 20,000 per partition, 10,000 own at the top | 26,237 (`CB_DEPTH` 16) | 15,038 | synthesis in s9, s10 |
+| die area at RTL freeze | 10,836 um2 partition, 63,581 um2 top | 10,835.5 um2 | 63,580.5 um2 | s9, s10 |
 | store hits | one per cycle per sub-bank | 100% | | bench |
 | new-page stores | one per two cycles | 50% | | bench |
 | release to first request | 16 cycles | 11 | | bench |
 | scope release overhead | D + 40 cycles | 11 | | bench |
-| same, page in buffer and summary (second review, case 5) | D + 40 cycles | 10 | | bench |
-| same, early flush of a buffered page (review of the sent maps) | D + 40 cycles | **74 (miss)** | | bench, r1 |
-| coverage | 90% lines and branches | met | met | s5, s6 |
+| same, page in buffer and summary | D + 40 cycles | 10 | | bench |
+| same, displaced way of a buffered page (early flush) | D + 40 cycles | 10 | | bench |
+| coverage | 90% lines and branches | met | met | s9, s10 |
 
-Not in the table: the partition's cell count is 27% over the estimate because of the sent maps that
-fix case 5, and the top's own logic is 50% over its estimate. Three mutants survive the partition's
-mutation run (two in the ring bridge, one clock inversion at a sent-map clock gate); see runs m1 and
-s5_freeze_and_b0.
+Not in the table: the partition's cell count is 31% over the estimate because of the sent maps and the
+fold, and the top's own logic is 50% over its estimate. The partition's mutation runs (s13, s15) leave six
+survivors and the top's (s14, s16) one, each listed with the reason that no specified behaviour shows it:
+two in the ring bridge, the clock inversion at a sent-map clock gate, and three in the fold's logic, one
+of which is also the top's (s9_fold_signoff).
 
 ## Building and testing
 
@@ -88,6 +91,7 @@ Other targets:
 | `make signoff` | everything from a clean checkout, then the sign-off command on each level, the own checks and their fault cases, and revision B0 (`make signoff-b0`) |
 | `make b0` | revision B0: the timing ECO on the routed A0 databases, the B0 views and the changed-cell count |
 | `make own-checks` | scan shift of every chain, four-state reset simulation, flat timing in both modes at slow and fast, utilisation, channels and SLVT share |
+| `make own-checks-b0` | the same own checks on revision B0, with its changed-cell counts |
 | `make own-check-faults` | each own check on its bad inputs in `tests/cases/`; each must fail |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make picture-LEVEL` | the layout picture of a level |
