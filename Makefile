@@ -156,6 +156,17 @@ EXTRA_DEPS_l2re_top := $(PART_LEF) $(PART_SLOW_LIB) $(PART_FAST_LIB)
 $(eval $(call level_rules,l2re_part))
 $(eval $(call level_rules,l2re_top))
 
+# Overview picture of the top, with its partitions, SRAMs, own logic and M7 straps
+OVERVIEW_GDS := $(BUILD)/l2re_top/final/l2re_top.gds
+TOP_OVERVIEW := $(BUILD)/l2re_top/final/l2re_top_overview.png
+$(TOP_OVERVIEW): $(OVERVIEW_GDS) flow/scripts/overview.py
+	@$(KLAYOUT) -zz -r flow/scripts/overview.py -rd gds=$< -rd macros="$(MACRO_LEFS)" -rd partition=l2re_part \
+	  -rd strap_layer=70 -rd out=$@ -rd width=600 -rd height=420 > $(BUILD)/l2re_top/logs/14_overview.log 2>&1 || \
+	  { tail -5 $(BUILD)/l2re_top/logs/14_overview.log; exit 1; }
+	@grep -h "^overview" $(BUILD)/l2re_top/logs/14_overview.log
+.PHONY: overview-l2re_top
+overview-l2re_top: $(TOP_OVERVIEW)
+
 # Supply feed points and drop of the top
 TOP_SOURCES := $(BUILD)/l2re_top/final/power_sources.txt
 $(TOP_SOURCES): $(call stamp,$(BUILD)/l2re_top/final/l2re_top.odb flow/scripts/power.tcl flow/l2re_top.tcl $(STAGE_COMMON))
@@ -339,3 +350,4 @@ ci-early: $(PART_DIR)/5_scan_stitch.odb $(BUILD)/l2re_top/synth.v
 
 include tests/faults.mk
 include eco/eco.mk
+include handoff/handoff.mk

@@ -50,7 +50,7 @@ set start [read_cells $::env(ECO_START_DEF)]
 set final [read_cells $::env(ECO_FINAL_DEF)]
 
 # Compare them
-set report [open $::env(ECO_REPORT) w]
+set report_lines {}
 set added 0
 set removed 0
 set resized 0
@@ -59,25 +59,24 @@ dict for {name cell} $final {
   lassign $cell master place
   if {![dict exists $start $name]} {
     incr added
-    puts $report "added $name $master"
+    lappend report_lines "added $name $master"
     continue
   }
   lassign [dict get $start $name] start_master start_place
   if {$master ne $start_master} {
     incr resized
-    puts $report "resized $name $start_master $master"
+    lappend report_lines "resized $name $start_master $master"
   } elseif {$place ne $start_place} {
     incr moved
-    puts $report "moved $name $master $start_place $place"
+    lappend report_lines "moved $name $master $start_place $place"
   }
 }
 dict for {name cell} $start {
   if {![dict exists $final $name]} {
     incr removed
-    puts $report "removed $name [lindex $cell 0]"
+    lappend report_lines "removed $name [lindex $cell 0]"
   }
 }
-close $report
 
 # Check the share of changed cells
 set cells [dict size $start]
@@ -85,6 +84,14 @@ set changed [expr {$added + $removed + $resized + $moved}]
 set share [expr {$cells ? 100.0 * $changed / $cells : 0.0}]
 puts [format "changes: %d cells at the start, %d added, %d removed, %d resized, %d moved" $cells $added $removed $resized $moved]
 puts [format "changes: %d changed, %.2f%% of the start's cells (at most %.0f%%)" $changed $share $change_limit]
+
+# Write the report, its counts first
+set report [open $::env(ECO_REPORT) w]
+puts $report "# $level: changed standard cells from $::env(ECO_START_DEF) to $::env(ECO_FINAL_DEF)"
+puts $report [format "# %d cells at the start, %d added, %d removed, %d resized, %d moved" $cells $added $removed $resized $moved]
+puts $report [format "# %d changed, %.2f%% of the start's cells" $changed $share]
+foreach line $report_lines { puts $report $line }
+close $report
 set failures 0
 if {!$cells} {
   puts "FAIL no standard cells in $::env(ECO_START_DEF)"
