@@ -21,8 +21,10 @@ accepted, so you may withdraw or change an offer while ready is low. On its
 own outputs the block holds valid and the data stable from the cycle it asserts
 valid until the transfer.
 
-Every output is 0 from the first clock edge after its domain's reset input is
-asserted until its level leaves reset. After that, a data output is meaningful
+Every output but ``scan_out`` is 0 from the first clock edge after its
+domain's reset input is asserted until its level leaves reset, and
+``ring_in_ready`` falls as soon as ``ring_rst_n`` is asserted, without waiting
+for an edge. ``scan_out`` follows the last flop of its chain. After that, a data output is meaningful
 only in a cycle in which its valid is high. When a reset input rises, each
 level leaves reset at the second or third rising edge of its clock, and its
 registered outputs can change from the next edge on. The top and the four

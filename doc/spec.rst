@@ -846,8 +846,8 @@ south edge and leaves at the north edge.
 * The bitmap SRAM stands on the west edge of the core, mirrored (``MY``) so
   that its pins face east. The tag SRAM stands on the east edge, unmirrored
   (``R0``), with its pins facing west. Neither is rotated, because their pins
-  are on M4. Both have their south edges about 24 um above the core's south
-  edge. A keep-out of 2 um surrounds each SRAM on every side that faces the
+  are on M4. The bitmap SRAM's south edge is 22 um above the core's south
+  edge and the tag SRAM's 43 um. A keep-out of 2 um surrounds each SRAM on every side that faces the
   core.
 * The summary update, the set-dirty vector and the walker sit between the two
   SRAMs.
@@ -893,9 +893,9 @@ pins                                           edge    layer
 ``stN_valid``, ``stN_addr``, ``stN_ready``     south   M5, directly under
                                                        partition N's store pins
 ``rel_*``, ``cmp_*``, ``wb_*``, ``clk``,       north   M5
-``rst_n``, ``ring_clk``, ``ring_rst_n``,
-``scan_*``
-``ring_in_*``, ``ring_out_*``                  east    M4
+``rst_n``, ``scan_*``
+``ring_in_*``, ``ring_out_*``, ``ring_clk``,   east    M4
+``ring_rst_n``
 supplies                                       grid    M7
 =============================================  ======  =======================
 
@@ -1033,7 +1033,7 @@ pitch that the drop limit sets, and its supply pins on the M6 straps. The SRAMs'
 supply pins connect to the M5 straps over them. The top adds M7 straps across
 the whole die, which meet the partitions' M6 pins and its own M6 straps. The
 top is fed at points on its M7 straps where the chip's M8 grid would cross
-them, every 30 um along each strap.
+them, every 21.6 um along each strap.
 
 The static drop limit of 3% of the supply on each rail is shared between the
 levels, because their drops add. A partition's drop is counted from its M6
