@@ -9,31 +9,50 @@ queue and the completion counters. Each of the slice's four sub-banks has its ow
 ASAP7. Revision A0 runs at 960 MHz; revision B0 reaches 1.0 GHz by a timing ECO on the routed A0
 database.
 
-![Routed top: four partitions along the south edge, the top's logic and its two queue SRAMs above](doc/images/l2re_top.png)
+![Routed top: the four partitions along the south edge with their SRAMs, the top's logic and its two queue SRAMs above, and the M7 supply straps](doc/images/l2re_top_overview.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst)
 and the design review in [doc/design_review.rst](doc/design_review.rst).
 
-## Status
+## Release 1.0
+
+Release 1.0 is revision A0 at 960 MHz and revision B0 at 1.0 GHz, both levels, built by `make signoff`
+and `make handoff` from one commit and judged by the sign-off command with `--release`. Its commit, the
+runs and their verdicts are recorded in [runs/r1_release.rst](runs/r1_release.rst) once the runs end.
 
 The RTL was frozen at commit e1facd6. One change followed for a failing sign-off goal: the fold of
 displaced summary ways into buffered entries (commits 2e3b123 to 35053b8), which removes the early-flush
 duplicate that the review of the sent maps found (`flush_release_overhead_cycles` 74 -> 10 cycles
-against 40). The rule was reviewed before the RTL; see the specification's "Displaced ways of buffered
-pages" and the design review. Both revisions are built to GDS at both levels from that RTL at the locked
-outlines: A0 at 960 MHz, and B0 at 1.0 GHz by a timing ECO on the routed A0 databases (`make b0`,
-scripts in `eco/`).
+against 40). See the specification's "Displaced ways of buffered pages" and the design review.
 
-Sign-off: SIGNOFF PASS at `l2re_part` (runs s9 and s13), `l2re_top` (s10, s14), `l2re_part_b0` (s11,
-s15) and `l2re_top_b0` (s12, s16); s13 to s16 repeat the first four with the bench's last two tests.
-`signoff/pending` is empty. The own checks pass on both revisions except one: the
-partition's utilisation is 59.1% of the locked outline against the target of 56%, because the fold added
-logic and repair buffers after the outline was frozen (run records c6 and s9_fold_signoff). That miss
-stays open.
+Before the release runs, the sign-off command passed every level of both revisions at commit f7d2a5f
+(SIGNOFF PASS in runs s13 to s16, recorded in `runs/signoff.csv`), and `signoff/pending` is empty. One
+target of the specification that the command does not judge is missed, so the design does not meet
+every target:
 
-The SRAMs have typical timing views and no layout, so figures that rest on them (paths through the
-SRAMs, power and IR drop) are estimates. Records of the runs are in [runs/](runs/README.rst).
+- The partition's utilisation is 59.1% of the locked outline against the target of 56% (within 2
+  points), because the fold added logic and repair buffers after the outline was frozen (run records
+  c6_fold and s9_fold_signoff). The own layout-figures check fails on it at both revisions. Meeting it
+  needs about 89 um2 (1.8%) less standard-cell area in the locked outline. From synthesis (3,826 um2) to
+  the routed netlist (4,827 um2 without taps, run f7), timing repair adds most of the growth, 1,476 of
+  its buffers for hold (1,050 of them in front of flops). No area recovery was tried for this release.
+
+Known weaknesses that stand:
+
+- The review's finding 3 (duplicates when stores during a walk reallocate an emitted entry) is not
+  fixed; it lies outside the bound's conditions (design review).
+- Mutants that no bench test kills, each listed with its reason in runs/s9_fold_signoff.rst: two in the
+  ring bridge, the clock inversion at a sent-map clock gate, and three in the fold's logic, one of which
+  is also the top's.
+- The SRAMs have typical timing views only and no layout of their own. Paths through them are timed at
+  every corner from the typical view with a 10% derate, and the power and IR-drop figures use the
+  specification's macro power, so all three are estimates.
+- The kit has one set of extraction rules, so the slow, typical and fast parasitics are equal.
+- The pipeline model cannot show the need for the owed-fold restriction at its size; the bench covers it.
+
+The hand-off of each revision, built by `make handoff` into `build/handoff/A0` and `build/handoff/B0`, is
+listed in the integration notes, with the make target of each file.
 
 ## Targets and results
 
@@ -94,7 +113,9 @@ Other targets:
 | `make own-checks-b0` | the same own checks on revision B0, with its changed-cell counts |
 | `make own-check-faults` | each own check on its bad inputs in `tests/cases/`; each must fail |
 | `make model` | the two Murphi protocol models (outside CI) |
+| `make handoff` | the hand-off of both revisions (`make handoff-A0`, `make handoff-B0`): streams, abstracts, timing views, netlists, parasitics, constraints, B0's ECO reports and a manifest |
 | `make picture-LEVEL` | the layout picture of a level |
+| `make overview-l2re_top` | the overview picture above |
 
 Set `THREADS` (default 4) to pin the thread count; a run repeats exactly at a fixed count. Keep
 `build/` out of the checkout, for example as a link to a folder under `/var/cache`.
@@ -117,9 +138,10 @@ Set `THREADS` (default 4) to pin the thread count; a run repeats exactly at a fi
 | `tb/` | the self-checking testbench and its reference model |
 | `model/` | Murphi models of the release messages and the partition pipeline |
 | `eco/` | the timing ECO of revision B0 |
+| `handoff/` | the hand-off's extraction, constraints and manifest scripts |
 | `flow/` | constraints by mode (`flow/sdc`), the layout settings of each level and one script per stage |
 | `scripts/` | the own checks |
 | `signoff/` | sign-off configurations, locked limits and `signoff/pending` |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs, a record of each run that decided something, and the sign-off figures (`runs/signoff.csv`) |
 | `tests/cases/` | bad inputs for the own checks |
 | `tools/` | everything that names the installed tools |
