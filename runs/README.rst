@@ -51,6 +51,11 @@ s13    l2re_part  sign-off      +38.3     0         +9.7     0         0      4,
 s14    l2re_top   sign-off      +40.4     0         +11.0    0         0      2,936     s9_fold_signoff
 s15    l2re_part  B0 sign-off   +17.8     0         +9.8     0         0      4,830     s9_fold_signoff
 s16    l2re_top   B0 sign-off   +16.4     0         +11.7    0         0      2,936     s9_fold_signoff
+u1     l2re_part  final         +27.0     0         +8.9     0         0      4,872     r1_release
+r1     l2re_part  sign-off      +38.3     0         +9.7     0         0      4,827     r1_release
+r1     l2re_top   sign-off      +40.4     0         +11.0    0         0      2,936     r1_release
+r1     l2re_part  B0 sign-off   +17.8     0         +9.8     0         0      4,830     r1_release
+r1     l2re_top   B0 sign-off   +16.4     0         +11.7    0         0      2,936     r1_release
 =====  =========  ============  ========  ========  =======  ========  =====  ========  ================
 
 In rows of both levels the figures are the partition's, except the top's hold in b4 and f2, which set

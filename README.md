@@ -17,26 +17,28 @@ and the design review in [doc/design_review.rst](doc/design_review.rst).
 
 ## Release 1.0
 
-Release 1.0 is revision A0 at 960 MHz and revision B0 at 1.0 GHz, both levels, built by `make signoff`
-and `make handoff` from one commit and judged by the sign-off command with `--release`. Its commit, the
-runs and their verdicts are recorded in [runs/r1_release.rst](runs/r1_release.rst) once the runs end.
+Release 1.0 is commit e486ade: revision A0 at 960 MHz and revision B0 at 1.0 GHz, both levels. From a
+clean clone of that commit with an empty `build/`, `make signoff` rebuilt both revisions and judged them
+(SIGNOFF PASS at `l2re_part`, `l2re_top`, `l2re_part_b0` and `l2re_top_b0`, run r1), `make handoff` wrote
+the hand-off of both revisions, and the sign-off command with `--release` then passed all four
+configurations. The verdicts, report excerpts and the hand-off's manifests are in
+[runs/r1_release.rst](runs/r1_release.rst). The slacks are those of the targets table below.
 
 The RTL was frozen at commit e1facd6. One change followed for a failing sign-off goal: the fold of
 displaced summary ways into buffered entries (commits 2e3b123 to 35053b8), which removes the early-flush
 duplicate that the review of the sent maps found (`flush_release_overhead_cycles` 74 -> 10 cycles
 against 40). See the specification's "Displaced ways of buffered pages" and the design review.
 
-Before the release runs, the sign-off command passed every level of both revisions at commit f7d2a5f
-(SIGNOFF PASS in runs s13 to s16, recorded in `runs/signoff.csv`), and `signoff/pending` is empty. One
-target of the specification that the command does not judge is missed, so the design does not meet
-every target:
+`signoff/pending` is empty. One target of the specification that the command does not judge is
+missed, so release 1.0 does not meet every target, and `make signoff` ends with an error for it:
 
 - The partition's utilisation is 59.1% of the locked outline against the target of 56% (within 2
   points), because the fold added logic and repair buffers after the outline was frozen (run records
   c6_fold and s9_fold_signoff). The own layout-figures check fails on it at both revisions. Meeting it
-  needs about 89 um2 (1.8%) less standard-cell area in the locked outline. From synthesis (3,826 um2) to
-  the routed netlist (4,827 um2 without taps, run f7), timing repair adds most of the growth, 1,476 of
-  its buffers for hold (1,050 of them in front of flops). No area recovery was tried for this release.
+  needs about 89 um2 (1.8%) less standard-cell area in the locked outline. A trial that let the repair
+  give slack back for area gained nothing (u1). Most of the 1,476 hold buffers sit on scan links between
+  flops of different clock leaves, and a chain order that follows the leaves would save about 60 um2 of
+  them (r1_release).
 
 Known weaknesses that stand:
 
@@ -51,13 +53,17 @@ Known weaknesses that stand:
 - The kit has one set of extraction rules, so the slow, typical and fast parasitics are equal.
 - The pipeline model cannot show the need for the owed-fold restriction at its size; the bench covers it.
 
-The hand-off of each revision, built by `make handoff` into `build/handoff/A0` and `build/handoff/B0`, is
-listed in the integration notes, with the make target of each file.
+The hand-off of each revision, built by `make handoff` into `build/handoff/A0` and `build/handoff/B0`,
+holds the top's GDS with the partitions merged and the partition's, the LEF abstracts, the timing views
+at the slow, typical and fast corners, the final netlists, the parasitics of each corner, the written
+constraints of both modes, B0's ECO reports and a manifest. The integration notes list each file with
+the make target that builds it.
 
 ## Targets and results
 
 Figures come from the runs named (see `runs/README.rst`), built from commit 74239e5; runs s13 to s16
-(commit f7d2a5f, the same layouts) gave the same figures. Times at SS,
+(commit f7d2a5f) and the release run r1 (commit e486ade) rebuilt the same layouts and gave the same
+figures. Times at SS,
 0.63 V, 100 C with 5% OCV and 30 ps setup uncertainty; hold at SS, TT and FF with 8 ps.
 
 | target | limit | partition | top | run |
