@@ -119,7 +119,7 @@ Other targets:
 | `make own-checks-b0` | the same own checks on revision B0, with its changed-cell counts |
 | `make own-check-faults` | each own check on its bad inputs in `tests/cases/`; each must fail |
 | `make model` | the two Murphi protocol models (outside CI) |
-| `make handoff` | the hand-off of both revisions (`make handoff-A0`, `make handoff-B0`): streams, abstracts, timing views, netlists, parasitics, constraints, B0's ECO reports and a manifest |
+| `make handoff` | the hand-off of both revisions (`make handoff-A0`, `make handoff-B0`): streams, abstracts, timing views, netlists, parasitics, constraints, B0's ECO reports and a manifest; run it after `make signoff`, whose reports the manifest names |
 | `make picture-LEVEL` | the layout picture of a level |
 | `make overview-l2re_top` | the overview picture above |
 
