@@ -15,9 +15,10 @@ set_thread_count $threads
 # Read libraries
 # The first Liberty sets the units and the macros come last, so flops and clock buffers come out RVT.
 read_liberty $::env(SYNTH_LIBS)
-# Bar the flop without a scan twin, the scan flops and clock gates that later steps insert, and the
-# smallest drives, which the platform keeps out to ease routing.
-set_dont_use {DFFHQx4_ASAP7_75t_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+# Bar the flop without a scan twin, the scan flops and clock gates that later steps insert, the
+# hold buffers, which only hold repair uses, and OAI31xp67, whose pins the router could not reach beside a
+# scan flop.
+set_dont_use {DFFHQx4_ASAP7_75t_* SDF* ICG* HB* OAI31xp67_ASAP7_75t_*}
 
 # Keep registers as written
 set_register_policy keep
