@@ -50,7 +50,9 @@ repair_timing -setup -setup_margin $setup_margin_eco -skip_pin_swap -skip_gate_c
 # which keeps the change count low.
 set hold_margin_eco 5
 if {[sta::worst_slack -min] < $hold_margin_eco} {
+  unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin_eco
+  set_dont_use $hold_cells
 }
 
 # Find the cells that the repair added, resized or moved

@@ -42,12 +42,20 @@ set scan_main_chains 8
 set scan_ring_chain_index 8
 set scan_flop_pairs {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set lockup_master DLLx1_ASAP7_75t_R
+# Put each chain in clock-leaf order once the tree stands (flow/scripts/scan_order.tcl)
+set scan_leaf_order 1
 set scan_tail {port scan_out}
 
 # Placement
 set place_density 0.62
-set dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
-set setup_margin 0
+# DFFHQx4 has no scan twin, and the scan flops and clock gates come from later steps. The kit's hold
+# buffers are slow by design, so they serve hold repair only (hold_cells). OAI31xp67 beside a scan flop
+# left an M2 end-of-line keep-out that the router could not clear, in every trial that allowed it.
+set dont_use {DFFHQx4_ASAP7_75t_* SDF* ICG* HB* OAI31xp67_ASAP7_75t_*}
+set hold_cells {HB*}
+# Repair A0 with 50 ps in hand, more than the 41.6 ps by which B0's period is shorter, so that B0's
+# timing round has little left to mend.
+set setup_margin 50
 
 # Clock tree
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
@@ -63,7 +71,9 @@ set clock_max_slew 75
 # corner.
 set clock_leaf_sizes {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set clock_leaf_slew 70
-set hold_margin 10
+# The flow's routed hold slack came within 1.5 ps of sign-off's in every earlier run, and detailed
+# routing took up to 1 ps from it, so 5 ps on top of the uncertainty is enough.
+set hold_margin 5
 
 # Routing
 set route_adjustment 0.25

@@ -94,6 +94,12 @@ foreach gate [instances_of ICG*] {
 }
 global_connect
 
+# Order each scan chain by clock leaf, now that the leaves exist
+if {[info exists scan_leaf_order] && $scan_leaf_order} {
+  source flow/scripts/scan_order.tcl
+  scan_order_by_leaf
+}
+
 # Legalise the tree
 detailed_placement
 check_placement
@@ -114,7 +120,9 @@ puts "tree: setup WNS [format %.1f $tree_wns] ps, hold WNS [format %.1f $tree_ho
 
 # Repair setup and hold at both corners
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 size_up_clock_leaves $clock_leaf_sizes $clock_leaf_slew
 detailed_placement
 check_placement

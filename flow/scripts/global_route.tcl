@@ -21,7 +21,9 @@ report_timing_figures $reports grt_routed
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 size_up_clock_leaves $clock_leaf_sizes $clock_leaf_slew
 detailed_placement
 check_placement
