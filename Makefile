@@ -61,7 +61,7 @@ define run_stage
 	@echo "== $(1) $(2)"
 	@$(call stage_env,$(1)) $(4) $(pnr_run) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || \
 	  { tail -20 $(BUILD)/$(1)/logs/$(2).log; echo "$(1) $(2) failed, see $(BUILD)/$(1)/logs/$(2).log"; exit 1; }
-	@grep -h "^placed:\|^legalised:\|^scan flops\|^chain\|^macro\|^die\|^tree:\|^cts:\|^clock \|^sram \|^gate \|^grt\|^route:\|^antenna:\|^wiring:\|^final:\|^view:\|^Total overflow\|^power:\|^balance:" $(BUILD)/$(1)/logs/$(2).log || true
+	@grep -h "^placed:\|^legalised:\|^scan flops\|^scan order\|^chain\|^macro\|^die\|^tree:\|^cts:\|^clock \|^sram \|^gate \|^grt\|^route:\|^antenna:\|^wiring:\|^final:\|^view:\|^Total overflow\|^power:\|^balance:" $(BUILD)/$(1)/logs/$(2).log || true
 endef
 
 # Rules of one level
@@ -104,7 +104,7 @@ $$($(1)_DIR)/6_detail_place.odb: $(call stamp,$$($(1)_DIR)/5_scan_stitch.odb flo
 	$(call run_stage,$(1),6_detail_place,flow/scripts/detail_place.tcl,FLOW_INPUT=$$($(1)_DIR)/5_scan_stitch.odb)
 
 # Clock tree
-$$($(1)_DIR)/7_clock_tree.odb: $(call stamp,$$($(1)_DIR)/6_detail_place.odb flow/scripts/clock_tree.tcl flow/$(1).tcl flow/sdc/$(1).sdc $(STAGE_COMMON))
+$$($(1)_DIR)/7_clock_tree.odb: $(call stamp,$$($(1)_DIR)/6_detail_place.odb flow/scripts/clock_tree.tcl flow/scripts/scan_order.tcl flow/$(1).tcl flow/sdc/$(1).sdc $(STAGE_COMMON))
 	$(call run_stage,$(1),7_clock_tree,flow/scripts/clock_tree.tcl,FLOW_INPUT=$$($(1)_DIR)/6_detail_place.odb FAST_LIB_FILES="$(FAST_LIBS_$(1))")
 
 # Global route
@@ -167,6 +167,34 @@ $(TOP_OVERVIEW): $(OVERVIEW_GDS) flow/scripts/overview.py
 .PHONY: overview-l2re_top
 overview-l2re_top: $(TOP_OVERVIEW)
 
+# Cell area of the partition by unit and kind
+# The table reads the stage databases beside the final one, to tell which step added each cell.
+PART_AREA := $(PART_DIR)/area
+$(PART_AREA)/instances.tsv: $(call stamp,$(PART_DIR)/final/l2re_part.odb scripts/area_table.tcl)
+	@echo "== l2re_part area by unit and kind"
+	@mkdir -p $(PART_DIR)/logs $(PART_AREA)
+	@$(call check_env,l2re_part,$(PART_DIR)/final/l2re_part.odb) AREA_OUT=$(PART_AREA) $(pnr_run) scripts/area_table.tcl \
+	  > $(PART_DIR)/logs/area_table.log 2>&1; status=$$?; \
+	  grep "^area:\|^FAIL\|^Error" $(PART_DIR)/logs/area_table.log; exit $$status
+.PHONY: area-l2re_part area-diff-l2re_part
+area-l2re_part: $(PART_AREA)/instances.tsv
+
+# Area change against the table of an earlier layout, in AREA_BASE
+area-diff-l2re_part: $(PART_AREA)/instances.tsv
+	@test -f "$(AREA_BASE)/instances.tsv" || { echo "AREA_BASE must name a folder with instances.tsv"; exit 1; }
+	@python3 scripts/area_table.py --names base new $(AREA_BASE)/instances.tsv $(PART_AREA)/instances.tsv
+
+# Overview picture of the partition, with its SRAMs, cells by unit, M5 and M6 straps and pins
+PART_OVERVIEW := $(PART_DIR)/final/l2re_part_overview.png
+$(PART_OVERVIEW): $(PART_GDS) $(PART_AREA)/instances.tsv flow/scripts/part_overview.py
+	@$(KLAYOUT) -zz -r flow/scripts/part_overview.py -rd gds=$< -rd units=$(PART_AREA)/instances.tsv \
+	  -rd cells="$(CELL_LEFS)" -rd macros="$(MACRO_LEFS)" -rd layers=$(KIT_LYP) -rd straps="M5 M6" \
+	  -rd out=$@ -rd width=760 -rd height=1080 > $(PART_DIR)/logs/14_overview.log 2>&1 || \
+	  { tail -5 $(PART_DIR)/logs/14_overview.log; exit 1; }
+	@grep -h "^part_overview" $(PART_DIR)/logs/14_overview.log
+.PHONY: overview-l2re_part
+overview-l2re_part: $(PART_OVERVIEW)
+
 # Supply feed points and drop of the top
 TOP_SOURCES := $(BUILD)/l2re_top/final/power_sources.txt
 $(TOP_SOURCES): $(call stamp,$(BUILD)/l2re_top/final/l2re_top.odb flow/scripts/power.tcl flow/l2re_top.tcl $(STAGE_COMMON))
@@ -205,6 +233,17 @@ clean-flow:
 eqcheck: $(PART_DIR)/5_scan_stitch.odb
 	@echo "== l2re_part equivalence"
 	$(call equiv_job,l2re_part,$(PART_DIR)/eqcheck,$(PART_DIR)/5_scan_stitch.no_scan_out.v,$(PART_DIR)/stages,$(SLOW_LIBS),$(SOURCES_l2re_part))
+
+# Equivalence of the routed partition, whose scan chains are ordered by clock leaf after the tree
+PART_FINAL_NO_SCAN := $(PART_DIR)/final/l2re_part.no_scan_out.v
+$(PART_FINAL_NO_SCAN): $(call stamp,$(PART_DIR)/final/l2re_part.odb scripts/no_scan_out.tcl)
+	@TECH_LEF=$(TECH_LEF) LEF_FILES="$(LEFS_l2re_part)" CHECK_DB=$(PART_DIR)/final/l2re_part.odb CHECK_NETLIST=$@ \
+	  $(pnr_run) scripts/no_scan_out.tcl > $(PART_DIR)/logs/no_scan_out.log 2>&1 || { tail -5 $(PART_DIR)/logs/no_scan_out.log; exit 1; }
+	@grep "^netlist:" $(PART_DIR)/logs/no_scan_out.log
+.PHONY: eqcheck-final
+eqcheck-final: $(PART_FINAL_NO_SCAN)
+	@echo "== l2re_part equivalence of the routed netlist"
+	$(call equiv_job,l2re_part,$(PART_DIR)/eqcheck_final,$(PART_FINAL_NO_SCAN),$(PART_DIR)/stages,$(SLOW_LIBS),$(SOURCES_l2re_part))
 
 # Own checks
 check_env = TECH_LEF=$(TECH_LEF) LEF_FILES="$(LEFS_$(1))" LIB_FILES="$(LIBS_$(1))" CHECK_LEVEL=$(1) CHECK_DB=$(2) CHECK_SDC=flow/sdc/$(1).sdc
@@ -305,19 +344,33 @@ own-checks: scan-shift-l2re_part scan-shift-l2re_top reset-sim flat-timing figur
 
 # Sign-off
 SIGNOFF_JOBS ?= $(THREADS)
-# Every level is built to its stream first, then the partition is judged before the top, whose configuration
-# reads the partition's report. The own checks run even where the command fails, then revision B0 is built by
-# its ECO and judged, and any failure fails the target.
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS := $(BUILD)/signoff-logs
+# Both revisions are built to their streams first. The partition of each revision is judged before its top,
+# whose configuration reads the partition's report, and the two revisions run side by side. The own checks
+# of both revisions run even where the command fails, and any failure fails the target. SIGNOFF_FLAGS adds
+# options such as --record to all four runs.
+signoff_job = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1
 .PHONY: signoff signoff-early
-signoff: $(PART_GDS) $(BUILD)/l2re_top/final/l2re_top.gds views-l2re_part $(TOP_SOURCES)
+signoff: $(PART_GDS) $(BUILD)/l2re_top/final/l2re_top.gds views-l2re_part $(TOP_SOURCES) b0
 	@cmp -s $(BUILD)/l2re_top/final/power_sources.toml signoff/l2re_top.power.toml || \
 	  { echo "signoff/l2re_top.power.toml differs from the layout's feed points: copy $(BUILD)/l2re_top/final/power_sources.toml"; exit 1; }
+	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	  $(SIGNOFF) run signoff/l2re_part.toml -j $(SIGNOFF_JOBS) || status=1; \
-	  $(SIGNOFF) run signoff/l2re_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  echo "== sign-off of l2re_part and l2re_part_b0"; \
+	  $(call signoff_job,l2re_part,) & a0=$$!; \
+	  $(call signoff_job,l2re_part_b0,$(B0_SIGNOFF_ARGS) --out $(BUILD)/signoff/l2re_part_b0) & b0=$$!; \
+	  wait $$a0 || status=1; wait $$b0 || status=1; \
+	  echo "== sign-off of l2re_top and l2re_top_b0"; \
+	  $(call signoff_job,l2re_top,) & a0=$$!; \
+	  $(call signoff_job,l2re_top_b0,$(B0_SIGNOFF_ARGS) $(B0_TOP_SIGNOFF_ARGS) --out $(BUILD)/signoff/l2re_top_b0) & b0=$$!; \
 	  $(MAKE) --no-print-directory -k own-checks || status=1; \
 	  $(MAKE) --no-print-directory own-check-faults || status=1; \
-	  $(MAKE) --no-print-directory signoff-b0 || status=1; \
+	  $(MAKE) --no-print-directory -k own-checks-b0 || status=1; \
+	  wait $$a0 || status=1; wait $$b0 || status=1; \
+	  for name in l2re_part l2re_top l2re_part_b0 l2re_top_b0; do \
+	    echo "$$name: $$(tail -1 $(SIGNOFF_LOGS)/$$name.log)"; \
+	  done; \
 	  exit $$status
 
 # Early sign-off of each level on its placed design

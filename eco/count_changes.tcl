@@ -55,41 +55,54 @@ set added 0
 set removed 0
 set resized 0
 set moved 0
+set resized_and_moved 0
+set changed_cells 0
 dict for {name cell} $final {
   lassign $cell master place
   if {![dict exists $start $name]} {
     incr added
+    incr changed_cells
     lappend report_lines "added $name $master"
     continue
   }
   lassign [dict get $start $name] start_master start_place
+  # Count a resized cell that legalisation moved under both, as the sign-off's frozen check does
+  set changed_here 0
   if {$master ne $start_master} {
     incr resized
+    set changed_here 1
     lappend report_lines "resized $name $start_master $master"
-  } elseif {$place ne $start_place} {
+  }
+  if {$place ne $start_place} {
     incr moved
+    if {$changed_here} { incr resized_and_moved }
+    set changed_here 1
     lappend report_lines "moved $name $master $start_place $place"
   }
+  incr changed_cells $changed_here
 }
 dict for {name cell} $start {
   if {![dict exists $final $name]} {
     incr removed
+    incr changed_cells
     lappend report_lines "removed $name [lindex $cell 0]"
   }
 }
 
 # Check the share of changed cells
 set cells [dict size $start]
-set changed [expr {$added + $removed + $resized + $moved}]
+set changed $changed_cells
 set share [expr {$cells ? 100.0 * $changed / $cells : 0.0}]
-puts [format "changes: %d cells at the start, %d added, %d removed, %d resized, %d moved" $cells $added $removed $resized $moved]
-puts [format "changes: %d changed, %.2f%% of the start's cells (at most %.0f%%)" $changed $share $change_limit]
+puts [format "changes: %d cells at the start, %d added, %d removed, %d resized, %d moved (%d of them resized too)" \
+  $cells $added $removed $resized $moved $resized_and_moved]
+puts [format "changes: %d instances changed, %.2f%% of the start's cells (at most %.0f%%)" $changed $share $change_limit]
 
 # Write the report, its counts first
 set report [open $::env(ECO_REPORT) w]
 puts $report "# $level: changed standard cells from $::env(ECO_START_DEF) to $::env(ECO_FINAL_DEF)"
-puts $report [format "# %d cells at the start, %d added, %d removed, %d resized, %d moved" $cells $added $removed $resized $moved]
-puts $report [format "# %d changed, %.2f%% of the start's cells" $changed $share]
+puts $report [format "# %d cells at the start, %d added, %d removed, %d resized, %d moved (%d of them resized too)" \
+  $cells $added $removed $resized $moved $resized_and_moved]
+puts $report [format "# %d instances changed, %.2f%% of the start's cells" $changed $share]
 foreach line $report_lines { puts $report $line }
 close $report
 set failures 0

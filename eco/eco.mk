@@ -154,12 +154,14 @@ own-checks-b0: b0
 # check finds the partition's GDS among them. SIGNOFF_B0_FLAGS adds options such as --record.
 SIGNOFF_B0_BUILD = $(shell realpath -m -s --relative-to=$(CURDIR) $(BUILD))
 SIGNOFF_B0_FLAGS ?=
+B0_SIGNOFF_ARGS = -D build=$(SIGNOFF_B0_BUILD)
+B0_TOP_SIGNOFF_ARGS = -D part_report=$(SIGNOFF_B0_BUILD)/signoff/l2re_part_b0/report.json
 .PHONY: signoff-b0
 signoff-b0: b0
 	@status=0; \
-	  $(SIGNOFF) run signoff/l2re_part_b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_B0_FLAGS) -D build=$(SIGNOFF_B0_BUILD) \
+	  $(SIGNOFF) run signoff/l2re_part_b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_B0_FLAGS) $(B0_SIGNOFF_ARGS) \
 	    --out $(BUILD)/signoff/l2re_part_b0 || status=1; \
-	  $(SIGNOFF) run signoff/l2re_top_b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_B0_FLAGS) -D build=$(SIGNOFF_B0_BUILD) \
-	    -D part_report=$(SIGNOFF_B0_BUILD)/signoff/l2re_part_b0/report.json --out $(BUILD)/signoff/l2re_top_b0 || status=1; \
+	  $(SIGNOFF) run signoff/l2re_top_b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_B0_FLAGS) $(B0_SIGNOFF_ARGS) \
+	    $(B0_TOP_SIGNOFF_ARGS) --out $(BUILD)/signoff/l2re_top_b0 || status=1; \
 	  $(MAKE) --no-print-directory -k own-checks-b0 || status=1; \
 	  exit $$status
