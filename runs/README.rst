@@ -37,7 +37,7 @@ s5     l2re_part  sign-off      +37.1     0         +9.9     0         0      4,
 s6     l2re_top   sign-off      +41.1     0         +7.7     0         0      2,952     s5_freeze_and_b0
 s7     l2re_part  B0 sign-off   +24.6     0         +9.8     0         0      4,569     s5_freeze_and_b0
 s8     l2re_top   B0 sign-off   +11.2     0         +7.7     0         0      2,952     s5_freeze_and_b0
-r1     l2re_top   bench         n/a       n/a       n/a      n/a       n/a    n/a       s5_freeze_and_b0
+t1     l2re_top   bench         n/a       n/a       n/a      n/a       n/a    n/a       s5_freeze_and_b0
 c6     l2re_part  final         +32.0     0         +9.5     0         0      4,873     c6_fold
 f7     l2re_part  final         +32.0     0         +9.5     0         0      4,873     f7_top_flat_timing
 f7     l2re_top   final         +30.8     0         +12.5    0         0      3,040     f7_top_flat_timing

@@ -51,7 +51,7 @@ SRAMs have typical views only). The partition's mutation run in s5 left three su
 bridge mutants of m1 and a clock inverted at one sent-map entry's clock gate, which the bench does not
 see and which is listed as a weakness.
 
-After s8 the bench gained the tests of the sent-map review (r1). Its case of an early flush gives
+After s8 the bench gained the tests of the sent-map review (t1). Its case of an early flush gives
 ``flush_release_overhead_cycles`` = 74 against the scope release's 40, a known miss now bounded by a
 goal at both top configurations and listed in ``signoff/pending``. A run of lock, design, bench and goals
 on each top shows it open.
