@@ -716,7 +716,10 @@ Chain i runs from ``scan_in[i]`` through the top's own segment, then through
 partition's ``scan_out`` to the next one's ``scan_in``, and the layout threads
 the top's own segment in ahead of ``u_part0``. Within each level the flops of
 each clock are split evenly among its chains and stitched by location after
-global placement.
+global placement. Once the clock tree stands, each chain is put in an order in
+which the flops of one clock leaf follow each other, with the same flops, scan
+input and lock-up latch, so that only the links from one leaf to the next see
+clock skew.
 
 =====  ============  ===========  ===============  ======
 chain  clock         top segment  each partition   length
@@ -752,11 +755,10 @@ resized some of them.
 =============  ======================  ===============
 level          cell                    chains
 =============  ======================  ===============
-``l2re_top``   ``DLLx1_ASAP7_75t_R``   2, 3, 6, 7, 8
-``l2re_top``   ``DLLx2_ASAP7_75t_R``   0, 1, 4, 5
-``l2re_part``  ``DLLx1_ASAP7_75t_R``   0 to 5 and 8
-``l2re_part``  ``DLLx1_ASAP7_75t_L``   6
-``l2re_part``  ``DLLx2_ASAP7_75t_R``   7
+``l2re_top``   ``DLLx1_ASAP7_75t_R``   2, 5, 7, 8
+``l2re_top``   ``DLLx2_ASAP7_75t_R``   0, 1, 3, 4, 6
+``l2re_part``  ``DLLx1_ASAP7_75t_R``   0 to 6 and 8
+``l2re_part``  ``DLLx1_ASAP7_75t_L``   7
 =============  ======================  ===============
 
 The cells are those of the final netlists, the same in A0 and B0. Because

@@ -957,11 +957,14 @@ area at 56% utilisation: 72.16 x 150.16 um (10,835.5 um2) for the
 partition's die and 307.15 x 207 um (63,580.5 um2) for the top's. They are
 goals on ``die_area_um2`` in the limits.
 
-The fold of displaced ways, which came after the freeze, adds logic, timing
-buffers and hold buffers, and the partition's routed cells now fill 59.1% of
-the core outside the SRAMs (run f7). The outline is locked, so the partition
-misses the utilisation target of 56% by 3.1 points. The run record c6 gives
-the breakdown.
+The fold of displaced ways, which came after the freeze, added logic, timing
+buffers and hold buffers, and the partition's routed cells filled 59.1% of the
+core outside the SRAMs (run f7). The outline is locked, so the area was
+recovered inside it: the flow may use the kit's smallest cells (``xp`` and
+``x1p``), its hold buffers serve hold repair only, and the scan chains follow
+the clock leaves. The routed partition now holds 4,503.0 um2, which is 54.6%
+(run f8), with 50 ps of setup slack kept in hand for revision B0. The run
+record u2_area_recovery gives the area by unit and kind before and after.
 
 Pin counts
 ----------
@@ -1050,6 +1053,9 @@ Scan
 Each level has eight scan chains in ``clk`` (chains 0 to 7) and one in
 ``ring_clk`` (chain 8). The flops of a level are split evenly among its chains
 of each clock, and each chain is stitched by location after global placement.
+Once the clock tree stands, each chain keeps its flops but takes them in an
+order in which the flops of one clock leaf follow each other, so that only a
+link from one leaf to the next sees clock skew and may need a hold buffer.
 The two-flop synchronisers and the reset synchronisers are not in any chain,
 so no chain ends on a synchroniser's first stage.
 

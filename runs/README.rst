@@ -56,6 +56,22 @@ r1     l2re_part  sign-off      +38.3     0         +9.7     0         0      4,
 r1     l2re_top   sign-off      +40.4     0         +11.0    0         0      2,936     r1_release
 r1     l2re_part  B0 sign-off   +17.8     0         +9.8     0         0      4,830     r1_release
 r1     l2re_top   B0 sign-off   +16.4     0         +11.7    0         0      2,936     r1_release
+u2     l2re_part  final         +33.6     0         +10.4    0         2      4,465     u2_area_recovery
+u3     l2re_part  final         +29.4     0         +9.8     0         0      4,867     u2_area_recovery
+u4     l2re_part  final         +34.7     0         +10.5    0         0      4,346     u2_area_recovery
+u5     l2re_part  final         +32.9     0         +11.0    0         0      4,469     u2_area_recovery
+u6     l2re_part  final         +50.1     0         +10.5    0         0      4,457     u2_area_recovery
+u7     l2re_part  final         +37.9     0         +11.2    0         2      4,493     u2_area_recovery
+u8     l2re_part  final         +20.4     0         +10.8    0         2      4,501     u2_area_recovery
+u9     l2re_part  final         +42.5     0         +10.5    0         0      4,456     u2_area_recovery
+u10    l2re_part  final         +51.4     0         +10.8    0         0      4,446     u2_area_recovery
+u11    l2re_part  final         +49.7     0         +10.0    0         0      4,439     u2_area_recovery
+u12    l2re_part  final         +22.1     0         +11.0    0         0      4,501     u2_area_recovery
+u13    l2re_part  final         +51.2     0         +10.3    0         0      4,503     u2_area_recovery
+f8     l2re_part  final         +51.2     0         +10.3    0         0      4,503     u2_area_recovery
+f8     l2re_top   final         +90.3     0         +11.2    0         0      2,615     u2_area_recovery
+e5     l2re_part  B0 final      +28.8     0         +10.3    0         0      n/a       u2_area_recovery
+e5     l2re_top   B0 final      +73.6     0         +11.2    0         0      n/a       u2_area_recovery
 =====  =========  ============  ========  ========  =======  ========  =====  ========  ================
 
 In rows of both levels the figures are the partition's, except the top's hold in b4 and f2, which set
