@@ -5,73 +5,73 @@ l2re_part,bench_release_first_request_cycles,11
 l2re_part,bench_release_overhead_cycles,11
 l2re_part,bench_store_hit_rate_pct,100
 l2re_part,bench_store_new_page_rate_pct,50
-l2re_part,cell_area_um2,4826.75
+l2re_part,cell_area_um2,4457.24
 l2re_part,core_area_um2,10354.8
 l2re_part,die_area_um2,10835.5
 l2re_part,excepted_endpoints,326
 l2re_part,exceptions,11
-l2re_part,hold_slack_ns,0.009704
+l2re_part,hold_slack_ns,0.01026
 l2re_part,max_delays_ns,6.0416
 l2re_part,period_ns,1.0416
-l2re_part,power_mw,17.8891
-l2re_part,setup_slack_ns,0.038274
-l2re_part,synth_cells,26237
+l2re_part,power_mw,18.0315
+l2re_part,setup_slack_ns,0.055907
+l2re_part,synth_cells,27414
 l2re_part,timed_endpoints,21400
-l2re_part,wire_length_um,254387
+l2re_part,wire_length_um,258975
 l2re_part_b0,bench_duplicate_release_overhead_cycles,10
 l2re_part_b0,bench_flush_release_overhead_cycles,10
 l2re_part_b0,bench_release_first_request_cycles,11
 l2re_part_b0,bench_release_overhead_cycles,11
 l2re_part_b0,bench_store_hit_rate_pct,100
 l2re_part_b0,bench_store_new_page_rate_pct,50
-l2re_part_b0,cell_area_um2,4829.52
+l2re_part_b0,cell_area_um2,4457.24
 l2re_part_b0,core_area_um2,10354.8
 l2re_part_b0,die_area_um2,10835.5
 l2re_part_b0,excepted_endpoints,326
 l2re_part_b0,exceptions,11
-l2re_part_b0,hold_slack_ns,0.009762
+l2re_part_b0,hold_slack_ns,0.01026
 l2re_part_b0,max_delays_ns,6
 l2re_part_b0,period_ns,1
-l2re_part_b0,power_mw,18.2917
-l2re_part_b0,setup_slack_ns,0.01777
-l2re_part_b0,synth_cells,26237
+l2re_part_b0,power_mw,18.44
+l2re_part_b0,setup_slack_ns,0.043427
+l2re_part_b0,synth_cells,27414
 l2re_part_b0,timed_endpoints,21400
-l2re_part_b0,wire_length_um,254659
+l2re_part_b0,wire_length_um,258975
 l2re_top,bench_duplicate_release_overhead_cycles,10
 l2re_top,bench_flush_release_overhead_cycles,10
 l2re_top,bench_release_first_request_cycles,11
 l2re_top,bench_release_overhead_cycles,11
 l2re_top,bench_store_hit_rate_pct,100
 l2re_top,bench_store_new_page_rate_pct,50
-l2re_top,cell_area_um2,2936.12
+l2re_top,cell_area_um2,2556.69
 l2re_top,core_area_um2,62419.7
 l2re_top,die_area_um2,63580.5
 l2re_top,excepted_endpoints,396
 l2re_top,exceptions,12
-l2re_top,hold_slack_ns,0.011009
+l2re_top,hold_slack_ns,0.010459
 l2re_top,max_delays_ns,10.8749
 l2re_top,period_ns,1.0416
-l2re_top,power_mw,88.6692
-l2re_top,setup_slack_ns,0.040378
-l2re_top,synth_cells,15038
+l2re_top,power_mw,89.1154
+l2re_top,setup_slack_ns,0.100813
+l2re_top,synth_cells,13338
 l2re_top,timed_endpoints,16892
-l2re_top,wire_length_um,209274
+l2re_top,wire_length_um,176143
 l2re_top_b0,bench_duplicate_release_overhead_cycles,10
 l2re_top_b0,bench_flush_release_overhead_cycles,10
 l2re_top_b0,bench_release_first_request_cycles,11
 l2re_top_b0,bench_release_overhead_cycles,11
 l2re_top_b0,bench_store_hit_rate_pct,100
 l2re_top_b0,bench_store_new_page_rate_pct,50
-l2re_top_b0,cell_area_um2,2936.27
+l2re_top_b0,cell_area_um2,2556.69
 l2re_top_b0,core_area_um2,62419.7
 l2re_top_b0,die_area_um2,63580.5
 l2re_top_b0,excepted_endpoints,396
 l2re_top_b0,exceptions,12
-l2re_top_b0,hold_slack_ns,0.011697
+l2re_top_b0,hold_slack_ns,0.010459
 l2re_top_b0,max_delays_ns,10.8
 l2re_top_b0,period_ns,1
-l2re_top_b0,power_mw,90.7327
-l2re_top_b0,setup_slack_ns,0.01636
-l2re_top_b0,synth_cells,15038
+l2re_top_b0,power_mw,91.1974
+l2re_top_b0,setup_slack_ns,0.080013
+l2re_top_b0,synth_cells,13338
 l2re_top_b0,timed_endpoints,16892
-l2re_top_b0,wire_length_um,209183
+l2re_top_b0,wire_length_um,176143
