@@ -368,10 +368,21 @@ signoff: $(PART_GDS) $(BUILD)/l2re_top/final/l2re_top.gds views-l2re_part $(TOP_
 	  $(MAKE) --no-print-directory own-check-faults || status=1; \
 	  $(MAKE) --no-print-directory -k own-checks-b0 || status=1; \
 	  wait $$a0 || status=1; wait $$b0 || status=1; \
+	  $(MAKE) --no-print-directory report-faults || status=1; \
 	  for name in l2re_part l2re_top l2re_part_b0 l2re_top_b0; do \
 	    echo "$$name: $$(tail -1 $(SIGNOFF_LOGS)/$$name.log)"; \
 	  done; \
 	  exit $$status
+
+# Figures of the targets table from the four sign-off reports, with RELEASE_RUN naming the run
+RELEASE_RUN ?= build
+.PHONY: release-figures
+release-figures:
+	@python3 scripts/release_figures.py \
+	  --report l2re_part=$(BUILD)/signoff/l2re_part/report.json:$(RELEASE_RUN) \
+	  --report l2re_top=$(BUILD)/signoff/l2re_top/report.json:$(RELEASE_RUN) \
+	  --report l2re_part_b0=$(BUILD)/signoff/l2re_part_b0/report.json:$(RELEASE_RUN) \
+	  --report l2re_top_b0=$(BUILD)/signoff/l2re_top_b0/report.json:$(RELEASE_RUN)
 
 # Early sign-off of each level on its placed design
 signoff-early: $(PART_DIR)/6_detail_place.odb $(BUILD)/l2re_top/6_detail_place.odb

@@ -2,6 +2,7 @@
 
 FAULT_DIR := $(BUILD)/faults
 FAULT_CASES :=
+FAULT_CASES_AFTER_SIGNOFF :=
 
 # Run one check on one fault: case, command
 # The case passes only when the check exits with an error and its log matches the case's expected message.
@@ -141,6 +142,35 @@ fault-reset_cmp_valid_lost: $(SIM_MODELS) $(PART_NETLIST) $(FAULT_DIR)/reset_cmp
 	@printf '%s\n' $^ scripts/reset_tb.sv > $(FAULT_DIR)/reset_cmp_valid_lost/files.f
 	$(call fault_run,reset_cmp_valid_lost,$(call netlist_sim,$(FAULT_DIR)/reset_cmp_valid_lost/files.f,reset_tb,))
 
+# Area table, partition overview and release figures
+FAULT_CASES += area_stray_buffer
+fault_message_area_stray_buffer := no kind for rebuffer999999
+fault-area_stray_buffer: $(PART_FINAL_DB)
+	$(call fault_run,area_stray_buffer,$(call check_env,l2re_part,$(PART_FINAL_DB)) CHECK_EDIT=tests/cases/area_stray_buffer.tcl \
+	  AREA_STAGES=$(PART_DIR) AREA_OUT=$(FAULT_DIR)/area_stray_buffer $(pnr_run) scripts/area_table.tcl)
+
+$(FAULT_DIR)/overview_unknown_unit/instances.tsv: $(PART_AREA)/instances.tsv tests/cases/overview_unknown_unit.sed
+	@mkdir -p $(@D)
+	@sed -f tests/cases/overview_unknown_unit.sed $< > $@
+
+FAULT_CASES += overview_unknown_unit
+fault_message_overview_unknown_unit := unit .record_queue. of .* has no colour
+fault-overview_unknown_unit: $(PART_GDS) $(FAULT_DIR)/overview_unknown_unit/instances.tsv
+	$(call fault_run,overview_unknown_unit,$(KLAYOUT) -zz -r flow/scripts/part_overview.py -rd gds=$(PART_GDS) \
+	  -rd units=$(FAULT_DIR)/overview_unknown_unit/instances.tsv -rd cells="$(CELL_LEFS)" -rd macros="$(MACRO_LEFS)" \
+	  -rd layers=$(KIT_LYP) -rd straps="M5 M6" -rd out=$(FAULT_DIR)/overview_unknown_unit/picture.png -rd width=760 -rd height=1080)
+
+# The release figures read the sign-off reports of both revisions, so this case runs after sign-off.
+RELEASE_REPORTS = --report l2re_part=$(1):part --report l2re_top=$(BUILD)/signoff/l2re_top/report.json:top \
+  --report l2re_part_b0=$(BUILD)/signoff/l2re_part_b0/report.json:part_b0 \
+  --report l2re_top_b0=$(BUILD)/signoff/l2re_top_b0/report.json:top_b0
+FAULT_CASES_AFTER_SIGNOFF += release_figures_no_ir
+fault_message_release_figures_no_ir := FAIL: l2re_part .*: no check ir
+fault-release_figures_no_ir:
+	@mkdir -p $(FAULT_DIR)
+	@python3 tests/cases/report_without_ir.py $(BUILD)/signoff/l2re_part/report.json $(FAULT_DIR)/report_without_ir.json
+	$(call fault_run,release_figures_no_ir,python3 scripts/release_figures.py $(call RELEASE_REPORTS,$(FAULT_DIR)/report_without_ir.json))
+
 # Every fault in turn
 # Each case runs even where an earlier one is missed, and any miss fails the target.
 .PHONY: own-check-faults $(addprefix fault-,$(FAULT_CASES))
@@ -148,6 +178,13 @@ own-check-faults:
 	@$(MAKE) --no-print-directory -k $(addprefix fault-,$(FAULT_CASES)) || \
 	  { echo "own-check faults: a fault was not detected"; exit 1; }
 	@echo "own-check faults: all $(words $(FAULT_CASES)) faults detected"
+
+# Faults of checks that read the sign-off reports
+.PHONY: report-faults
+report-faults:
+	@$(MAKE) --no-print-directory -k $(addprefix fault-,$(FAULT_CASES_AFTER_SIGNOFF)) || \
+	  { echo "own-check faults: a fault was not detected"; exit 1; }
+	@echo "own-check faults: all $(words $(FAULT_CASES_AFTER_SIGNOFF)) faults of the report checks detected"
 
 # Faults that need only the partition through scan stitching, for CI
 CI_FAULT_CASES := $(filter placed_% floorplan_sram_mirrored floorplan_pin_north floorplan_chain_open,$(FAULT_CASES))
