@@ -32,43 +32,45 @@ the same way.
      - 1000 ps (1.0 GHz)
    * - database
      - the A0 flow to GDS (``make all``)
-     - the routed A0 database after the timing ECO, run e4 (``make b0``)
+     - the routed A0 database after the timing ECO, run e5 (``make b0``)
    * - sign-off configurations
      - ``signoff/l2re_part.toml``, ``signoff/l2re_top.toml``
      - ``signoff/l2re_part_b0.toml``, ``signoff/l2re_top_b0.toml``
    * - setup slack at SS, partition and top
-     - +38.3 ps, +40.4 ps
-     - +17.8 ps, +16.4 ps
+     - +55.9 ps, +100.8 ps
+     - +43.4 ps, +80.0 ps
    * - hold slack, worst corner, partition and top
-     - +9.7 ps, +11.0 ps
-     - +9.8 ps, +11.7 ps
+     - +10.3 ps, +10.5 ps
+     - +10.3 ps, +10.5 ps
 
 The slacks are those of the sign-off report of each configuration, which
-gives SIGNOFF PASS at every level. Runs s9 to s12 in the table of runs record
-the same slacks, and runs s13 to s16 repeated them.
+gives SIGNOFF PASS at every level, in the release run r2 of release 1.1.
 
-The ECO, run e4, worked on the routed A0 databases. The partition's round was
+The ECO, run e5, worked on the routed A0 databases. The partition's round was
 made once and serves all four placements, and the top's round followed with
-the B0 views of the partition. The round of each level changed these cells,
-counted against the final A0 DEF of the level with fill, taps and decaps left
-out.
+the B0 views of the partition. The A0 layout keeps 50 ps of setup slack in
+hand for B0, so at 1000 ps the partition started at +28.8 ps and the top at
++74.3 ps in the flow's timing, and neither round changed a cell. The count is
+made against the final A0 DEF of the level with fill, taps and decaps left
+out, and counts every resized, added, moved and removed instance, a resized
+cell that legalisation moved under both, as the frozen check of the sign-off
+does.
 
 =============  ==========  =====  =======  =======  =====  =======  =====
 level          A0 cells    added  removed  resized  moved  changed  share
 =============  ==========  =====  =======  =======  =====  =======  =====
-``l2re_part``  32,953      0      0        206      2      208      0.63%
-``l2re_top``   19,804      0      0        7        0      7        0.04%
+``l2re_part``  34,799      0      0        0        0      0        0%
+``l2re_top``   17,273      0      0        0        0      0        0%
 =============  ==========  =====  =======  =======  =====  =======  =====
 
-The limit is 4% of a level's cells. In the partition 163 of the resized cells
-changed their drive, 24 their threshold voltage between RVT and LVT, and 19
-both. At the top 5 changed their drive, 1 its threshold voltage and 1 both. No
-cell of either level is SLVT in either revision. The figures come from
-``build/l2re_part_b0/reports/eco_changes.txt`` and
-``build/l2re_top_b0/reports/eco_changes.txt``, which list every changed
-instance, and from the count's log beside them. The frozen check of the B0
-sign-off reports counts 206 and 7 resized cells as well, but counts moved
-cells in its own way and gives 68 in the partition and 2 at the top.
+The limit is 4% of a level's cells. No cell of either level is SLVT in either
+revision. The figures come from ``build/l2re_part_b0/reports/eco_changes.txt``
+and ``build/l2re_top_b0/reports/eco_changes.txt`` and from the count's log
+beside them, and the frozen check of both B0 sign-off reports counts no added,
+removed, resized or moved cell and no rerouted net either. In release 1.0 the
+partition's round resized 206 cells, of which legalisation moved 66, and moved
+2 more, 208 instances in all; the frozen check then gave 68 moved cells, which
+the count now matches.
 
 Everything else is the same in both revisions. The die areas and the
 ``PINS`` sections of the final DEFs of A0 and B0 are identical at both levels,
@@ -436,25 +438,25 @@ partitions' pins. The analysis holds every feed point at the ideal supply.
 level          limit                   A0                      B0
 =============  ======================  ======================  ======================
 ``l2re_part``  1.8% (12.6 mV)          0.315% (2.21 mV)        0.321% (2.25 mV)
-``l2re_top``   1.2% (8.4 mV)           0.774% (5.42 mV)        0.789% (5.53 mV)
-together       3.0%                    1.09%                   1.11%
+``l2re_top``   1.2% (8.4 mV)           0.838% (5.87 mV)        0.872% (6.10 mV)
+together       3.0%                    1.15%                   1.19%
 =============  ======================  ======================  ======================
 
 The limits are ``ir_drop_pct`` of ``signoff/l2re_part.limits.toml`` and
 ``signoff/l2re_top.limits.toml`` (the B0 configurations repeat them), in mV at
 the typical supply of 0.7 V. The drops are the worst rail of the ``ir`` check
-in the sign-off report of each level and revision (``VSS`` in the partition,
-``VDD`` at the top), at the tag SRAM of the partition and the queue SRAM
-``u_queue.u_queue_low`` of the top. They are estimates, because the SRAMs'
+in the sign-off report of each level and revision of run r2 (``VSS`` at both
+levels), at the tag SRAM of the partition and at a clock leaf buffer beside
+the queue SRAMs of the top. They are estimates, because the SRAMs'
 power rests on a typical view (see SRAMs).
 
 The limits give the whole 3% to the block, so none of it is left to the chip.
 The drop in your grid up to the feed points comes on top of the block's drop
-and belongs to your own budget. The block uses about 1.1% of its 3% today, but
+and belongs to your own budget. The block uses about 1.2% of its 3% today, but
 only the limits are signed off, so plan on the full 3%. The sign-off reports
-give the block's power as 88.7 mW in A0 and 90.7 mW in B0 at the typical
+give the block's power as 89.1 mW in A0 and 91.2 mW in B0 at the typical
 corner with the testbench's workload, each partition counted with its own
-17.9 mW (A0) or 18.3 mW (B0). These too are estimates.
+18.0 mW (A0) or 18.4 mW (B0). These too are estimates.
 
 SRAMs
 =====
@@ -508,7 +510,7 @@ are estimates:
   what its Liberty gives at the workload's activity (about 2.7 mW in A0) plus
   ``macro_mw`` of the limits, 5 mW for each ``fakeram_256x128`` and 3 mW for
   each ``fakeram_256x64``. In the partition the SRAMs take 13.4 mW of its
-  17.9 mW in A0 and 13.6 of 18.3 mW in B0 (sign-off report of each
+  18.0 mW in A0 and 13.6 of 18.4 mW in B0 (sign-off report of each
   configuration), and the worst drops of both levels lie at SRAMs.
 * Layout. The SRAMs are empty cells in the block's GDS, and DRC and the
   connectivity check took them as their LEF pins.
@@ -819,7 +821,7 @@ then copy or write each file.
        project's, with the reference pins of the port budgets
      - ``make handoff-A0``, ``make handoff-B0``
    * - ``eco/l2re_top_round1.txt``, ``eco/l2re_part_round1.txt``
-     - B0 only, the changed-instance report of the ECO round, run e4
+     - B0 only, the changed-instance report of the ECO round, run e5
      - ``make b0-changes-l2re_top``, ``make b0-changes-l2re_part``
    * - ``manifest.txt``
      - each file with its size and SHA-256, the commit, and the sign-off
@@ -837,8 +839,8 @@ Sign-off of each level took the SRAMs as their LEF pins in DRC and in the
 connectivity check. ASAP7 has no LVS deck, so the metal and vias of the GDS
 were traced to the cells' pins and no devices were extracted, and the DRC deck
 ran on a sample of the die's windows (36 of 128 in the partition, 131 of 651
-at the top, in the sign-off reports of A0). Markers of the rules that stock
+at the top, in the sign-off reports of A0 in run r2). Markers of the rules that stock
 blocks of the kit break too were not judged. The manifest names the sign-off
 runs of ``make signoff`` that judged the databases. The release runs, made
 with the command's release option after the hand-off, are recorded in the
-run record of release 1.0.
+run record of release 1.1.

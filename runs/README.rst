@@ -72,6 +72,10 @@ f8     l2re_part  final         +51.2     0         +10.3    0         0      4,
 f8     l2re_top   final         +90.3     0         +11.2    0         0      2,615     u2_area_recovery
 e5     l2re_part  B0 final      +28.8     0         +10.3    0         0      n/a       u2_area_recovery
 e5     l2re_top   B0 final      +73.6     0         +11.2    0         0      n/a       u2_area_recovery
+r2     l2re_part  sign-off      +55.9     0         +10.3    0         0      4,457     r2_release
+r2     l2re_top   sign-off      +100.8    0         +10.5    0         0      2,557     r2_release
+r2     l2re_part  B0 sign-off   +43.4     0         +10.3    0         0      4,457     r2_release
+r2     l2re_top   B0 sign-off   +80.0     0         +10.5    0         0      2,557     r2_release
 =====  =========  ============  ========  ========  =======  ========  =====  ========  ================
 
 In rows of both levels the figures are the partition's, except the top's hold in b4 and f2, which set

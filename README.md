@@ -15,43 +15,56 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst)
 and the design review in [doc/design_review.rst](doc/design_review.rst).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit e486ade: revision A0 at 960 MHz and revision B0 at 1.0 GHz, both levels. From a
-clean clone of that commit with an empty `build/`, `make signoff` rebuilt both revisions and judged them
-(SIGNOFF PASS at `l2re_part`, `l2re_top`, `l2re_part_b0` and `l2re_top_b0`, run r1), `make handoff` wrote
-the hand-off of both revisions, and the sign-off command with `--release` then passed all four
-configurations. The verdicts, report excerpts and the hand-off's manifests are in
-[runs/r1_release.rst](runs/r1_release.rst). The slacks are those of the targets table below.
+Release 1.1 is commit b326143 (tag `release-1.1`): revision A0 at 960 MHz and revision B0 at 1.0 GHz,
+both levels, with the partition's area recovered inside its locked outline. From a clean clone of
+commit de6f381 with an empty `build/`, `make signoff` rebuilt both revisions and judged them, with the
+figures recorded (`SIGNOFF_FLAGS=--record`), and exited 0: SIGNOFF PASS at `l2re_part`, `l2re_top`,
+`l2re_part_b0` and `l2re_top_b0`, and every own check passed at both revisions (run r2). Commit b326143
+adds the recorded figures and the records to that commit. On b326143, `make handoff` wrote the
+hand-off of both revisions, and the sign-off command with `--release` passed all four configurations.
+The verdicts and report excerpts are in [runs/r2_release.rst](runs/r2_release.rst), the area work in
+[runs/u2_area_recovery.rst](runs/u2_area_recovery.rst).
 
-The RTL was frozen at commit e1facd6. One change followed for a failing sign-off goal: the fold of
-displaced summary ways into buffered entries (commits 2e3b123 to 35053b8), which removes the early-flush
-duplicate that the review of the sent maps found (`flush_release_overhead_cycles` 74 -> 10 cycles
-against 40). See the specification's "Displaced ways of buffered pages" and the design review.
+Closed at 1.1:
 
-`signoff/pending` is empty. One target of the specification that the command does not judge is
-missed, so release 1.0 does not meet every target, and `make signoff` ends with an error for it:
+- The partition's utilisation is 54.6% at A0 and at B0, within the target of 56% +/- 2 (own
+  layout-figures check on r2). An area table by RTL unit and kind (`make area-l2re_part`) showed where
+  release 1.0's 59.1% came from. The layout may now use the kit's `xp` and `x1p` cells, its hold
+  buffers serve hold repair only, and the scan chains follow the clock leaves. The routed partition
+  went from 4,872.5 to 4,503.0 um2, of which about 110 um2 buy 50 ps of setup slack kept in hand for B0.
+- B0's timing round changes no instance at either level (run e5, and the frozen check of r2). The
+  project's count now counts every resized, added, moved and removed instance as the frozen check
+  does: release 1.0's round changed 208 partition instances, 66 of them resized and then moved.
+- The partition's picture shows its SRAMs, its units, its straps and pins (below).
+- The bench run of the freeze record is renamed t1, so run names are unique.
 
-- The partition's utilisation is 59.1% of the locked outline against the target of 56% (within 2
-  points), because the fold added logic and repair buffers after the outline was frozen (run records
-  c6_fold and s9_fold_signoff). The own layout-figures check fails on it at both revisions. Meeting it
-  needs about 89 um2 (1.8%) less standard-cell area in the locked outline. A trial that let the repair
-  give slack back for area gained nothing (u1). Most of the 1,476 hold buffers sit on scan links between
-  flops of different clock leaves, and a chain order that follows the leaves would save about 60 um2 of
-  them (r1_release).
+![Routed partition: the two SRAMs, the standard cells by RTL unit, the M5 and M6 supply straps and the pins](doc/images/l2re_part.png)
 
-Known weaknesses that stand:
+Open at 1.1, each unchanged since 1.0 unless said otherwise:
 
+- The placed cell count is 156,469 for the top with its four partitions (17,273 + 4 x 34,799), 1.74
+  times the specification's "about 90,000". Synthesis gives 27,414 cells per partition and 13,338 at
+  the top against estimates of 20,000 and 10,000; the coalescing buffer's depth of 16 and the sent maps
+  make the partition larger.
 - The review's finding 3 (duplicates when stores during a walk reallocate an emitted entry) is not
   fixed; it lies outside the bound's conditions (design review).
 - Mutants that no bench test kills, each listed with its reason in runs/s9_fold_signoff.rst: two in the
   ring bridge, the clock inversion at a sent-map clock gate, and three in the fold's logic, one of which
-  is also the top's.
+  is also the top's. Run r2 left the same six in the partition (mutants 11, 91, 102, 103, 108 and
+  110) and the same one at the top (90).
 - The SRAMs have typical timing views only and no layout of their own. Paths through them are timed at
   every corner from the typical view with a 10% derate, and the power and IR-drop figures use the
   specification's macro power, so all three are estimates.
 - The kit has one set of extraction rules, so the slow, typical and fast parasitics are equal.
 - The pipeline model cannot show the need for the owed-fold restriction at its size; the bench covers it.
+- The record FIFO's entry enables carry most of the partition's setup repair (run record u2); they were
+  left as they are, since the target was met without an RTL change.
+- Workload power rose by 0.5 to 0.8% against release 1.0 (table below), because the setup margin
+  sizes cells up.
+
+Release 1.0 (commit e486ade, run r1) met every target but the partition's utilisation.
 
 The hand-off of each revision, built by `make handoff` into `build/handoff/A0` and `build/handoff/B0`,
 holds the top's GDS with the partitions merged and the partition's, the LEF abstracts, the timing views
@@ -61,41 +74,42 @@ the make target that builds it.
 
 ## Targets and results
 
-Figures come from the runs named (see `runs/README.rst`), built from commit 74239e5; runs s13 to s16
-(commit f7d2a5f) and the release run r1 (commit e486ade) rebuilt the same layouts and gave the same
-figures. Times at SS,
-0.63 V, 100 C with 5% OCV and 30 ps setup uncertainty; hold at SS, TT and FF with 8 ps.
+All figures come from run r2, the clean rebuild of release 1.1, except where another run is named (see
+`runs/README.rst`). Times at SS, 0.63 V, 100 C with 5% OCV and 30 ps setup uncertainty; hold at SS,
+TT and FF with 8 ps.
 
-| target | limit | partition | top | run |
-|---|---|---|---|---|
-| A0 main clock, setup slack | 960 MHz (1041.6 ps), slack >= 0 | +38.3 ps | +40.4 ps | s9, s10 |
-| A0 hold slack, every corner | >= 0 | +9.7 ps | +11.0 ps | s9, s10 |
-| B0 main clock, setup slack | 1.0 GHz (1000 ps), slack >= 0 | +17.8 ps | +16.4 ps | s11, s12 |
-| B0 hold slack | >= 0 | +9.8 ps | +11.7 ps | s11, s12 |
-| B0 ECO changes | at most 4% of cells per level | 206 resized, 2 moved, 0.63% | 7 resized, 0.04% | e4 |
-| flat timing, both modes, slow and fast | slack >= 0 | A0 setup +30.8, hold +9.5 ps; B0 setup +5.3, hold +9.5 ps | | own check on f7, e4 |
-| ring clock | 200 MHz, asynchronous | met | met | s9 to s12 |
-| port budgets (store 40%, release 50%, link 45%, ring 50%) | met at the mean clock arrival | met | met | s9 to s12 |
-| partition utilisation | 56% | **59.1% (miss)** | n/a | own figures on f7 |
-| channels between partitions | 10 um at most | n/a | 5.17 um | own figures on f7 |
-| SLVT share of cells | 28% at most, both revisions | 0% | 0% | own figures on f7, e4 |
-| static IR drop (3% per rail, shared) | partition 1.8%, top 1.2% | met | met | s9 to s12 (estimate) |
-| routing layers | partition to M6, top to M7 | met | met | s9 to s12 |
-| cells | about 20,000 per partition, 10,000 own at the top | 26,237 (`CB_DEPTH` 16) | 15,038 | synthesis in s9, s10 |
-| die area at RTL freeze | 10,836 um2 partition, 63,581 um2 top | 10,835.5 um2 | 63,580.5 um2 | s9, s10 |
-| store hits | one per cycle per sub-bank | 100% | | bench |
-| new-page stores | one per two cycles | 50% | | bench |
-| release to first request | 16 cycles | 11 | | bench |
-| scope release overhead | D + 40 cycles | 11 | | bench |
-| same, page in buffer and summary | D + 40 cycles | 10 | | bench |
-| same, displaced way of a buffered page (early flush) | D + 40 cycles | 10 | | bench |
-| coverage | 90% lines and branches | met | met | s9, s10 |
+| target | limit | partition A0 / B0 | top A0 / B0 |
+|---|---|---|---|
+| main clock, setup slack | A0 960 MHz (1041.6 ps), B0 1.0 GHz (1000 ps), >= 0 | +55.9 / +43.4 ps | +100.8 / +80.0 ps |
+| worst setup path | | `cmd_op[0]` to `walk_op_q[0]` (both) | `rel_valid` to `u_sequencer.release_first[0][27]` (both) |
+| hold slack, every corner | >= 0 | +10.3 / +10.3 ps | +10.5 / +10.5 ps |
+| B0 ECO changes | at most 4% of cells per level | 0 instances (e5) | 0 instances (e5) |
+| flat timing, both modes, slow and fast | slack >= 0 | | A0 setup +70.4, hold +8.0 ps; B0 setup +28.8, hold +8.0 ps (own check) |
+| ring clock | 200 MHz, asynchronous | met | met |
+| port budgets (store 40%, release 50%, link 45%, ring 50%) | met at the mean clock arrival | met | met |
+| widest port register from its clock's mean | 5% of the period (52.1 / 50.0 ps) | 7.3 ps, `scan_lockup_4` (FF) | 12.0 ps, `u_issue.wb_seg[1]` |
+| partition utilisation | 56% +/- 2 | 54.6% / 54.6% (own figures) | n/a |
+| channels between partitions | 10 um at most | n/a | 5.17 um |
+| SLVT share of cells | 28% at most | 0% / 0% | 0% / 0% |
+| static IR drop, VDD and VSS | partition 1.8%, top 1.2% per rail | VDD 0.31 / 0.32%, VSS 0.32 / 0.32% | VDD 0.78 / 0.79%, VSS 0.84 / 0.87% |
+| routing layers | partition to M6, top to M7 | met | met |
+| placed standard cells | about 90,000 for the block | 34,799 | 17,273 own; 156,469 with 4 partitions (**1.74x**) |
+| synthesized cells | about 20,000 per partition, 10,000 own at the top | 27,414 | 13,338 |
+| power at the workload, typical corner | | 18.03 / 18.44 mW (r1: 17.89 / 18.29) | 89.12 / 91.20 mW with the partitions (r1: 88.67 / 90.73) |
+| die area at RTL freeze | 10,836 um2 partition, 63,581 um2 top | 10,835.5 um2 | 63,580.5 um2 |
+| store hits | one per cycle per sub-bank | 100% | |
+| new-page stores | one per two cycles | 50% | |
+| release to first request | 16 cycles | 11 | |
+| scope release overhead | D + 40 cycles | 11 | |
+| same, page in buffer and summary | D + 40 cycles | 10 | |
+| same, displaced way of a buffered page (early flush) | D + 40 cycles | 10 | |
+| coverage | 90% lines and branches | 100% / 99.6% | 100% / 99.7% |
 
-Not in the table: the partition's cell count is 31% over the estimate because of the sent maps and the
-fold, and the top's own logic is 50% over its estimate. The partition's mutation runs (s13, s15) leave six
-survivors and the top's (s14, s16) one, each listed with the reason that no specified behaviour shows it:
-two in the ring bridge, the clock inversion at a sent-map clock gate, and three in the fold's logic, one
-of which is also the top's (s9_fold_signoff).
+`make release-figures` prints the placed cells, worst paths, drops, port registers and power from the
+four sign-off reports of a build. The port register distance is the worst over the corners of func mode.
+The mutation runs of r2 caught 96.7% of the partition's draw (75% of its control draw) and 100% of the
+top's (95%); the six survivors of the partition and one of the top are those of s9, each listed with the
+reason that no specified behaviour shows it (s9_fold_signoff).
 
 ## Building and testing
 
@@ -113,7 +127,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make all` | both levels to GDS, the partition's views, the top's supply feed points |
-| `make signoff` | everything from a clean checkout, then the sign-off command on each level, the own checks and their fault cases, and revision B0 (`make signoff-b0`) |
+| `make signoff` | everything from a clean checkout, both revisions, then the sign-off command on each level (the two revisions side by side), the own checks of both revisions and their fault cases; `SIGNOFF_FLAGS=--record` records the figures |
 | `make b0` | revision B0: the timing ECO on the routed A0 databases, the B0 views and the changed-cell count |
 | `make own-checks` | scan shift of every chain, four-state reset simulation, flat timing in both modes at slow and fast, utilisation, channels and SLVT share |
 | `make own-checks-b0` | the same own checks on revision B0, with its changed-cell counts |
@@ -121,7 +135,11 @@ Other targets:
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make handoff` | the hand-off of both revisions (`make handoff-A0`, `make handoff-B0`): streams, abstracts, timing views, netlists, parasitics, constraints, B0's ECO reports and a manifest; run it after `make signoff`, whose reports the manifest names |
 | `make picture-LEVEL` | the layout picture of a level |
-| `make overview-l2re_top` | the overview picture above |
+| `make overview-l2re_top`, `make overview-l2re_part` | the overview pictures above |
+| `make area-l2re_part` | the routed partition's cell area by RTL unit and kind (`make area-diff-l2re_part AREA_BASE=...` compares two) |
+| `make eqcheck-final` | equivalence of the routed partition netlist to the RTL |
+| `make release-figures` | the targets table's layout figures from the four sign-off reports |
+| `make report-faults` | the fault case of the release figures, on the sign-off reports |
 
 Set `THREADS` (default 4) to pin the thread count; a run repeats exactly at a fixed count. Keep
 `build/` out of the checkout, for example as a link to a folder under `/var/cache`.
