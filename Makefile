@@ -240,10 +240,10 @@ $(PART_FINAL_NO_SCAN): $(call stamp,$(PART_DIR)/final/l2re_part.odb scripts/no_s
 	@TECH_LEF=$(TECH_LEF) LEF_FILES="$(LEFS_l2re_part)" CHECK_DB=$(PART_DIR)/final/l2re_part.odb CHECK_NETLIST=$@ \
 	  $(pnr_run) scripts/no_scan_out.tcl > $(PART_DIR)/logs/no_scan_out.log 2>&1 || { tail -5 $(PART_DIR)/logs/no_scan_out.log; exit 1; }
 	@grep "^netlist:" $(PART_DIR)/logs/no_scan_out.log
-.PHONY: eqcheck-final
-eqcheck-final: $(PART_FINAL_NO_SCAN)
+.PHONY: equiv-final
+equiv-final: $(PART_FINAL_NO_SCAN)
 	@echo "== l2re_part equivalence of the routed netlist"
-	$(call equiv_job,l2re_part,$(PART_DIR)/eqcheck_final,$(PART_FINAL_NO_SCAN),$(PART_DIR)/stages,$(SLOW_LIBS),$(SOURCES_l2re_part))
+	$(call equiv_job,l2re_part,$(PART_DIR)/equiv_final,$(PART_FINAL_NO_SCAN),$(PART_DIR)/stages,$(SLOW_LIBS),$(SOURCES_l2re_part))
 
 # Own checks
 check_env = TECH_LEF=$(TECH_LEF) LEF_FILES="$(LEFS_$(1))" LIB_FILES="$(LIBS_$(1))" CHECK_LEVEL=$(1) CHECK_DB=$(2) CHECK_SDC=flow/sdc/$(1).sdc

@@ -163,7 +163,7 @@ Alone (u3), the order took 550 hold buffers off but saved only 5.6 um2, since it
 (10.7 to 16.3 mm) and cost setup repair. With the kit's hold buffers it saves no area either (u6 against u9) but takes 540 cells off.
 It is kept for those cells and for hold: a link within a leaf needs no buffer whatever the tree's skew.
 The scan-shift simulation of every chain passed on f8 and e5 (5,134 flops in the partition, 24,319
-through the top), and ``make eqcheck-final`` proved the routed partition netlist equivalent to the RTL
+through the top), and ``make equiv-final`` proved the routed partition netlist equivalent to the RTL
 with scan held off (EQUIVALENT).
 
 Hold margin

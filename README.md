@@ -137,7 +137,7 @@ Other targets:
 | `make picture-LEVEL` | the layout picture of a level |
 | `make overview-l2re_top`, `make overview-l2re_part` | the overview pictures above |
 | `make area-l2re_part` | the routed partition's cell area by RTL unit and kind (`make area-diff-l2re_part AREA_BASE=...` compares two) |
-| `make eqcheck-final` | equivalence of the routed partition netlist to the RTL |
+| `make equiv-final` | equivalence of the routed partition netlist to the RTL |
 | `make release-figures` | the targets table's layout figures from the four sign-off reports |
 | `make report-faults` | the fault case of the release figures, on the sign-off reports |
 
