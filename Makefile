@@ -346,35 +346,38 @@ own-checks: scan-shift-l2re_part scan-shift-l2re_top reset-sim flat-timing figur
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
-# Both revisions are built to their streams first. The partition of each revision is judged before its top,
-# whose configuration reads the partition's report, and the two revisions run side by side. The own checks
-# of both revisions run even where the command fails, and any failure fails the target. SIGNOFF_FLAGS adds
-# options such as --record to all four runs.
+# The three revisions are built to their streams first. The partition of each revision is judged before its
+# top, whose configuration reads the partition's report, and the revisions run side by side. The own checks
+# of every revision run even where the command fails, and any failure fails the target. SIGNOFF_FLAGS adds
+# options such as --record to all six runs.
 signoff_job = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1
 .PHONY: signoff signoff-early
-signoff: $(PART_GDS) $(BUILD)/l2re_top/final/l2re_top.gds views-l2re_part $(TOP_SOURCES) b0
+signoff: $(PART_GDS) $(BUILD)/l2re_top/final/l2re_top.gds views-l2re_part $(TOP_SOURCES) b0 c0
 	@cmp -s $(BUILD)/l2re_top/final/power_sources.toml signoff/l2re_top.power.toml || \
 	  { echo "signoff/l2re_top.power.toml differs from the layout's feed points: copy $(BUILD)/l2re_top/final/power_sources.toml"; exit 1; }
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	  echo "== sign-off of l2re_part and l2re_part_b0"; \
+	  echo "== sign-off of l2re_part, l2re_part_b0 and l2re_part_c0"; \
 	  $(call signoff_job,l2re_part,) & a0=$$!; \
 	  $(call signoff_job,l2re_part_b0,$(B0_SIGNOFF_ARGS) --out $(BUILD)/signoff/l2re_part_b0) & b0=$$!; \
-	  wait $$a0 || status=1; wait $$b0 || status=1; \
-	  echo "== sign-off of l2re_top and l2re_top_b0"; \
+	  $(call signoff_job,l2re_part_c0,$(C0_SIGNOFF_ARGS) --out $(BUILD)/signoff/l2re_part_c0) & c0=$$!; \
+	  wait $$a0 || status=1; wait $$b0 || status=1; wait $$c0 || status=1; \
+	  echo "== sign-off of l2re_top, l2re_top_b0 and l2re_top_c0"; \
 	  $(call signoff_job,l2re_top,) & a0=$$!; \
 	  $(call signoff_job,l2re_top_b0,$(B0_SIGNOFF_ARGS) $(B0_TOP_SIGNOFF_ARGS) --out $(BUILD)/signoff/l2re_top_b0) & b0=$$!; \
+	  $(call signoff_job,l2re_top_c0,$(C0_SIGNOFF_ARGS) $(C0_TOP_SIGNOFF_ARGS) --out $(BUILD)/signoff/l2re_top_c0) & c0=$$!; \
 	  $(MAKE) --no-print-directory -k own-checks || status=1; \
 	  $(MAKE) --no-print-directory own-check-faults || status=1; \
 	  $(MAKE) --no-print-directory -k own-checks-b0 || status=1; \
-	  wait $$a0 || status=1; wait $$b0 || status=1; \
+	  $(MAKE) --no-print-directory -k own-checks-c0 || status=1; \
+	  wait $$a0 || status=1; wait $$b0 || status=1; wait $$c0 || status=1; \
 	  $(MAKE) --no-print-directory report-faults || status=1; \
-	  for name in l2re_part l2re_top l2re_part_b0 l2re_top_b0; do \
+	  for name in l2re_part l2re_top l2re_part_b0 l2re_top_b0 l2re_part_c0 l2re_top_c0; do \
 	    echo "$$name: $$(tail -1 $(SIGNOFF_LOGS)/$$name.log)"; \
 	  done; \
 	  exit $$status
 
-# Figures of the targets table from the four sign-off reports, with RELEASE_RUN naming the run
+# Figures of the targets table from the six sign-off reports, with RELEASE_RUN naming the run
 RELEASE_RUN ?= build
 .PHONY: release-figures
 release-figures:
@@ -382,7 +385,9 @@ release-figures:
 	  --report l2re_part=$(BUILD)/signoff/l2re_part/report.json:$(RELEASE_RUN) \
 	  --report l2re_top=$(BUILD)/signoff/l2re_top/report.json:$(RELEASE_RUN) \
 	  --report l2re_part_b0=$(BUILD)/signoff/l2re_part_b0/report.json:$(RELEASE_RUN) \
-	  --report l2re_top_b0=$(BUILD)/signoff/l2re_top_b0/report.json:$(RELEASE_RUN)
+	  --report l2re_top_b0=$(BUILD)/signoff/l2re_top_b0/report.json:$(RELEASE_RUN) \
+	  --report l2re_part_c0=$(BUILD)/signoff/l2re_part_c0/report.json:$(RELEASE_RUN) \
+	  --report l2re_top_c0=$(BUILD)/signoff/l2re_top_c0/report.json:$(RELEASE_RUN)
 
 # Early sign-off of each level on its placed design
 signoff-early: $(PART_DIR)/6_detail_place.odb $(BUILD)/l2re_top/6_detail_place.odb
@@ -414,4 +419,5 @@ ci-early: $(PART_DIR)/5_scan_stitch.odb $(BUILD)/l2re_top/synth.v
 
 include tests/faults.mk
 include eco/eco.mk
+include eco/c0.mk
 include handoff/handoff.mk

@@ -98,3 +98,93 @@ GDS among the inputs of the partition's run. For a build elsewhere, run for exam
 The first run of each configuration needs ``--record`` (``make signoff-b0 SIGNOFF_B0_FLAGS=--record``) to
 write its rows in ``runs/signoff.csv``. The stream writes its date into the GDS, so a partition that is
 streamed again needs its own run again before the top's.
+
+Revision C0 timing ECO
+======================
+
+Revision C0 is a faster speed grade of the same design: the main clock runs at 1.1 GHz (909.1 ps) in func
+mode, with the scan shift and the ring clock unchanged. It is made by timing ECO rounds on the routed B0
+databases of both levels under the same rules as B0: function, floorplan, pins, macros, power grid and
+clock tree stay, and all rounds together may resize, add or move at most 4% of a level's standard cells,
+counted as the frozen check counts them. A0 and B0 are built and signed off as before; C0 only reads
+their results.
+
+The constraints take ``L2RE_REVISION=C0``. The C0 stages add the kit's SLVT cells (LEF, Liberty of each
+corner, GDS) to the RVT and LVT cells that A0 and B0 use, and only C0 reads them (``eco/c0.mk``).
+
+Building C0
+-----------
+
+::
+
+    make c0              # both levels, with each round's changed cells and profile
+    make profile-c0      # the routed B0 databases timed against the C0 constraints
+    make own-checks-c0   # scan shift, four-state reset, flat timing, figures and counts of C0
+    make signoff-c0      # sign-off of both levels, then the own checks
+
+=================================  ============================================================
+Target                             What it makes
+=================================  ============================================================
+``c0``                             both levels of C0
+``profile-c0``                     ``BUILD/LEVEL_c0/profile_b0/``: B0 timed at C0, by path class
+``c0-changes-LEVEL``               changed cells of all rounds against B0, and the SLVT share
+``c0-round-changes-LEVEL-N``       changed cells of round N against its start
+``views-c0``                       the partition's C0 LEF and Liberty at each corner
+``flat-timing-c0``                 flat timing of the C0 top and partitions, both modes, slow and fast
+``own-checks-c0``                  the own checks on C0
+``signoff-c0``                     sign-off of both C0 levels, then the own checks
+``clean-c0``                       removes the C0 build folders
+=================================  ============================================================
+
+Profile
+-------
+
+``eco/profile.tcl`` times a routed database with its extracted wires against another revision's
+constraints and groups the failing endpoints by path class: the start unit and the end unit (the first
+part of the register's name, or ``own`` for a level's own registers), with ports by group and paths from
+or to an SRAM or a partition apart. For each class it gives the endpoints, their total negative slack, the
+worst path with its levels of logic and buffers, and the delay of any macro on it; it also writes the
+slack distribution of all endpoints in 10 ps bins and the worst path of each class in full. It fails when
+it cannot read a path end. Each C0 round is profiled again after its final extraction
+(``BUILD/LEVEL_c0/round1/profile``, and ``BUILD/LEVEL_c0/profile`` for the last round).
+
+Rounds
+------
+
+A round (``eco/c0_repair.tcl``) reads the routed database of the round before it (round 1: B0's final
+database) with its extracted wires at the slow and fast corners, and:
+
+1. swaps cells to SLVT on failing paths: each pass takes the worst path to every endpoint under the
+   round's setup margin at the slow corner, scores each combinational cell on them by the sum of the
+   paths' misses, and swaps the highest scores, up to the pass's step, until no endpoint is under the
+   margin or the round's limit is reached; registers, clock gates and the level's dont-use cells stay;
+2. lets the repair swap thresholds and size cells on what still fails, where the round names these moves
+   (no buffering, pin swaps, clones, buffer removal or clock tree changes);
+3. repairs hold with the hold cells where an end fell below 5 ps;
+4. legalises the changed cells around the locked others, removes the wires of nets on cells that changed
+   footprint or place (a threshold swap keeps the cell's pins, so its nets keep their wires), and routes
+   those nets globally.
+
+The round is then routed (``eco/route.tcl``, as for B0), filled and extracted (``flow/scripts/final.tcl``,
+which adds the SLVT fillers when the database holds SLVT cells). The last round writes ``final/``, an
+earlier one ``roundN/final/``.
+
+=======  ===========  ===========  =======  ===================  =========================================
+level    round        limit        step     margin               moves after the swaps
+=======  ===========  ===========  =======  ===================  =========================================
+part     1            1,000 swaps  50       10 ps                threshold swaps and sizing
+part     2            40 swaps     10       5 ps                 none
+top      1            300 swaps    50       10 ps                threshold swaps and sizing
+=======  ===========  ===========  =======  ===================  =========================================
+
+Round 2 of the partition mends what routing of round 1's resized cells took back; its swaps move no wire,
+so its estimate is its routed result. The top's round reads the partition's C0 views.
+
+Sign-off
+--------
+
+``signoff/l2re_part_c0.toml`` and ``signoff/l2re_top_c0.toml`` hold the A0 limits with the main clock at
+0.9091 ns in func mode and pass ``L2RE_REVISION = C0`` to the constraints. Their ``[frozen]`` start is
+B0's routed checkpoint before fill (``eco_2_route.def``). The design files ``designs/l2re_part_c0.json``
+and ``design_c0.json`` give the bench the 0.9091 ns clock. As for B0, the build folder is passed relative to
+the project (``-D build=...``) and the top reads the partition's C0 report (``-D part_report=...``).

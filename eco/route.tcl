@@ -23,4 +23,7 @@ puts "antenna: $antennas violations"
 set faults [check_wiring]
 puts "wiring: $faults faults"
 
-save_stage eco_2_route
+# The stage's name is eco_2_route unless the build names it (a C0 round's route)
+set stage eco_2_route
+if {[info exists ::env(ECO_ROUTE_STAGE)]} { set stage $::env(ECO_ROUTE_STAGE) }
+save_stage $stage

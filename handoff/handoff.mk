@@ -1,4 +1,4 @@
-# Hand-off of both revisions
+# Hand-off of the three revisions
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
@@ -10,26 +10,39 @@ HANDOFF_A0_l2re_part := $(BUILD)/l2re_part
 HANDOFF_A0_l2re_top := $(BUILD)/l2re_top
 HANDOFF_B0_l2re_part := $(PART_B0_DIR)
 HANDOFF_B0_l2re_top := $(TOP_B0_DIR)
+HANDOFF_C0_l2re_part := $(PART_C0_DIR)
+HANDOFF_C0_l2re_top := $(TOP_C0_DIR)
 HANDOFF_A0_PART_VIEWS := $(PART_VIEWS)
 HANDOFF_B0_PART_VIEWS := $(PART_B0_VIEWS)
+HANDOFF_C0_PART_VIEWS := $(PART_C0_VIEWS)
 HANDOFF_A0_REPORT_SUFFIX :=
 HANDOFF_B0_REPORT_SUFFIX := _b0
+HANDOFF_C0_REPORT_SUFFIX := _c0
 
-# Liberty of each corner, the partition's view included for the top
-HANDOFF_KIT_slow := $(SLOW_LIBS)
-HANDOFF_KIT_typical := $(TYP_LIBS)
-HANDOFF_KIT_fast := $(FAST_LIBS)
-handoff_libs = $(HANDOFF_KIT_$(3)) $(if $(filter l2re_top,$(2)),$(HANDOFF_$(1)_PART_VIEWS)/l2re_part_$(3).lib)
+# Liberty of each corner, the partition's view included for the top; C0 adds the SLVT cells
+HANDOFF_KIT_A0_slow := $(SLOW_LIBS)
+HANDOFF_KIT_A0_typical := $(TYP_LIBS)
+HANDOFF_KIT_A0_fast := $(FAST_LIBS)
+HANDOFF_KIT_B0_slow := $(SLOW_LIBS)
+HANDOFF_KIT_B0_typical := $(TYP_LIBS)
+HANDOFF_KIT_B0_fast := $(FAST_LIBS)
+HANDOFF_KIT_C0_slow := $(C0_SLOW_LIBS)
+HANDOFF_KIT_C0_typical := $(C0_TYP_LIBS)
+HANDOFF_KIT_C0_fast := $(C0_FAST_LIBS)
+handoff_libs = $(HANDOFF_KIT_$(1)_$(3)) $(if $(filter l2re_top,$(2)),$(HANDOFF_$(1)_PART_VIEWS)/l2re_part_$(3).lib)
 
 # Top views
 # As for the partition, each corner's view is written in a session of its own, from the extracted wires and from
 # the constraints without input drivers. The slow session writes the abstract too.
 TOP_VIEWS := $(BUILD)/l2re_top/views
 TOP_B0_VIEWS := $(TOP_B0_DIR)/views
+TOP_C0_VIEWS := $(TOP_C0_DIR)/views
 TOP_VIEW_DEPS := $(call stamp,$(BUILD)/l2re_top/final/l2re_top.odb $(BUILD)/l2re_top/final/l2re_top.spef \
   flow/scripts/views.tcl flow/sdc/l2re_top.view.sdc flow/sdc/l2re_top.sdc $(STAGE_COMMON) $(PART_SLOW_LIB) $(PART_TYPICAL_LIB) $(PART_FAST_LIB))
 TOP_B0_VIEW_DEPS := $(call stamp,$(TOP_B0_DIR)/final/l2re_top.odb $(TOP_B0_DIR)/final/l2re_top.spef \
   flow/scripts/views.tcl flow/sdc/l2re_top.view.sdc flow/sdc/l2re_top.sdc $(STAGE_COMMON) $(PART_B0_SLOW_LIB) $(PART_B0_TYPICAL_LIB) $(PART_B0_FAST_LIB))
+TOP_C0_VIEW_DEPS := $(call stamp,$(TOP_C0_DIR)/final/l2re_top.odb $(TOP_C0_DIR)/final/l2re_top.spef \
+  flow/scripts/views.tcl flow/sdc/l2re_top.view.sdc flow/sdc/l2re_top.sdc $(STAGE_COMMON) $(PART_C0_SLOW_LIB) $(PART_C0_TYPICAL_LIB) $(PART_C0_FAST_LIB))
 top_view_env = FLOW_INPUT=$(2)/final/l2re_top.odb FLOW_SPEF=$(2)/final/l2re_top.spef FLOW_VIEWS=$(2)/views \
   FLOW_SDC=flow/sdc/l2re_top.view.sdc FLOW_TREE_BUILT=1 FLOW_CORNER=$(3) LIB_FILES="$(call handoff_libs,$(1),l2re_top,$(3))"
 
@@ -46,6 +59,13 @@ $(TOP_B0_VIEWS)/l2re_top_typical.lib: $(TOP_B0_VIEW_DEPS)
 	$(call run_b0_stage,l2re_top,eco_6_views_typical,flow/scripts/views.tcl,$(call top_view_env,B0,$(TOP_B0_DIR),typical))
 $(TOP_B0_VIEWS)/l2re_top_fast.lib: $(TOP_B0_VIEW_DEPS)
 	$(call run_b0_stage,l2re_top,eco_6_views_fast,flow/scripts/views.tcl,$(call top_view_env,B0,$(TOP_B0_DIR),fast))
+
+$(TOP_C0_VIEWS)/l2re_top.lef $(TOP_C0_VIEWS)/l2re_top_slow.lib &: $(TOP_C0_VIEW_DEPS)
+	$(call run_c0_stage,l2re_top,c0_6_views_slow,flow/scripts/views.tcl,$(call top_view_env,C0,$(TOP_C0_DIR),slow))
+$(TOP_C0_VIEWS)/l2re_top_typical.lib: $(TOP_C0_VIEW_DEPS)
+	$(call run_c0_stage,l2re_top,c0_6_views_typical,flow/scripts/views.tcl,$(call top_view_env,C0,$(TOP_C0_DIR),typical))
+$(TOP_C0_VIEWS)/l2re_top_fast.lib: $(TOP_C0_VIEW_DEPS)
+	$(call run_c0_stage,l2re_top,c0_6_views_fast,flow/scripts/views.tcl,$(call top_view_env,C0,$(TOP_C0_DIR),fast))
 
 # Files of one level of a revision: revision, level
 define handoff_level_rules
@@ -89,7 +109,7 @@ $(HANDOFF_DIR)/$(1)/sdc/$(2)_$(3).sdc: $(call stamp,$(HANDOFF_$(1)_$(2))/final/$
 HANDOFF_FILES_$(1) += $(HANDOFF_DIR)/$(1)/sdc/$(2)_$(3).sdc
 endef
 
-$(foreach revision,A0 B0,$(foreach level,$(HANDOFF_LEVELS),\
+$(foreach revision,A0 B0 C0,$(foreach level,$(HANDOFF_LEVELS),\
   $(eval $(call handoff_level_rules,$(revision),$(level)))\
   $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner_rules,$(revision),$(level),$(corner))))\
   $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode_rules,$(revision),$(level),$(mode))))))
@@ -100,6 +120,15 @@ $(HANDOFF_DIR)/B0/eco/%_round1.txt: b0-changes-%
 	@mkdir -p $(@D)
 	@cp $(BUILD)/$*_b0/reports/eco_changes.txt $@
 HANDOFF_FILES_B0 += $(HANDOFF_DIR)/B0/eco/l2re_part_round1.txt $(HANDOFF_DIR)/B0/eco/l2re_top_round1.txt
+
+# Changed instances of C0's round against B0, and the profile of B0 against the C0 constraints that planned it
+$(HANDOFF_DIR)/C0/eco/%_round1.txt: c0-changes-%
+	@mkdir -p $(@D)
+	@cp $(BUILD)/$*_c0/reports/eco_changes.txt $@
+$(HANDOFF_DIR)/C0/eco/%_profile.txt: $(BUILD)/%_c0/profile_b0/classes.txt
+	@mkdir -p $(@D)
+	@cp $< $@
+HANDOFF_FILES_C0 += $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/C0/eco/$(level)_round1.txt $(HANDOFF_DIR)/C0/eco/$(level)_profile.txt)
 
 # Manifest
 # It names the commit and the sign-off report that judged each level's database, and fails where no report
@@ -112,7 +141,7 @@ handoff-$(1): $(HANDOFF_FILES_$(1))
 	  $(foreach level,$(HANDOFF_LEVELS),--judged $(level)=$(BUILD)/signoff/$(level)$(HANDOFF_$(1)_REPORT_SUFFIX)/report.json:$(HANDOFF_$(1)_$(level))/final/$(level).def:$(HANDOFF_$(1)_$(level))/final/$(level).gds) \
 	  --judged views=$(BUILD)/signoff/l2re_top$(HANDOFF_$(1)_REPORT_SUFFIX)/report.json:$(subst $(space),:,$(foreach file,l2re_part.lef $(foreach corner,$(HANDOFF_CORNERS),l2re_part_$(corner).lib),$(HANDOFF_$(1)_PART_VIEWS)/$(file)))
 endef
-$(foreach revision,A0 B0,$(eval $(call handoff_manifest_rules,$(revision))))
+$(foreach revision,A0 B0 C0,$(eval $(call handoff_manifest_rules,$(revision))))
 
 .PHONY: handoff
-handoff: handoff-A0 handoff-B0
+handoff: handoff-A0 handoff-B0 handoff-C0

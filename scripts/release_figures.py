@@ -7,8 +7,10 @@ import math
 import re
 import sys
 
-LEVELS = ["l2re_part", "l2re_top", "l2re_part_b0", "l2re_top_b0"]
 PARTITION = "l2re_part"
+TOP = "l2re_top"
+REVISIONS = {"": "A0", "_b0": "B0", "_c0": "C0"}
+LEVELS = [f"{name}{end}" for end in REVISIONS for name in (PARTITION, TOP)]
 PARTITION_COPIES = 4
 PLANNED_CELLS = 90000
 CLOCKS = ["clk", "ring_clk"]
@@ -34,12 +36,16 @@ def progress(message):
     print(f"release_figures: {message}", file=sys.stderr)
 
 
+def suffix(level):
+    return next((end for end in REVISIONS if end and level.endswith(end)), "")
+
+
 def revision(level):
-    return "B0" if level.endswith("_b0") else "A0"
+    return REVISIONS[suffix(level)]
 
 
 def design(level):
-    return level.removesuffix("_b0")
+    return level.removesuffix(suffix(level))
 
 
 def short_name(level):
@@ -125,6 +131,17 @@ def read_power(report, where):
             "status": status}
 
 
+def read_leakage(report, total_mw, where):
+    figures = report["checks"]["power"].get("figures")
+    entry = figures.get("leakage_power_mw") if isinstance(figures, dict) else None
+    value = entry.get("value") if isinstance(entry, dict) else None
+    if isinstance(value, bool) or not isinstance(value, (int, float)):
+        raise ReportError(f"{where}: power check has no figure leakage_power_mw")
+    if not 0.0 < value < total_mw:
+        raise ReportError(f"{where}: power figure leakage_power_mw is {value} mW against {total_mw} mW in all")
+    return float(value)
+
+
 def partition_power_note(report, where):
     notes = report["checks"]["power"].get("notes")
     if not isinstance(notes, list):
@@ -193,6 +210,7 @@ def read_figures(level, path, run):
 
     # read power at the workload
     figures["power"] = read_power(report, where)
+    figures["power"]["leakage_mw"] = read_leakage(report, figures["power"]["mw"], where)
     if design(level) != PARTITION:
         figures["partition_mw"] = partition_power_note(report, where)
 
@@ -259,6 +277,7 @@ def figures_table(levels):
                    figures["skew"][clock]["status"]) for figures in levels])
     rows.append(["workload power (mW)"] + [
         marked(f"{figures['power']['mw']:.2f}", figures["power"]["status"]) for figures in levels])
+    rows.append(["leakage (mW, top's own)"] + [f"{figures['power']['leakage_mw']:.3f}" for figures in levels])
     return rst_table(header, rows)
 
 
@@ -302,14 +321,14 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        # read the four levels
+        # read every level
         specs = collect_specs(arguments.report, "--report")
         levels = [read_figures(level, *specs[level]) for level in LEVELS]
         by_level = {figures["level"]: figures for figures in levels}
 
         # pair each top with its partition
-        for suffix in ("", "_b0"):
-            top, partition = by_level[f"l2re_top{suffix}"], by_level[f"l2re_part{suffix}"]
+        for end in REVISIONS:
+            top, partition = by_level[f"{TOP}{end}"], by_level[f"{PARTITION}{end}"]
             check_same_build(top, partition)
             top["total_cells"] = top["cells"] + PARTITION_COPIES * partition["cells"]
 
@@ -319,8 +338,8 @@ def main():
             base_specs = collect_specs(arguments.base, "--base")
             base = [read_base(level, *base_specs[level]) for level in LEVELS]
             base_by_level = {figures["level"]: figures for figures in base}
-            for suffix in ("", "_b0"):
-                check_partition_power(base_by_level[f"l2re_top{suffix}"], base_by_level[f"l2re_part{suffix}"])
+            for end in REVISIONS:
+                check_partition_power(base_by_level[f"{TOP}{end}"], base_by_level[f"{PARTITION}{end}"])
     except ReportError as error:
         progress(f"FAIL: {error}")
         return 1

@@ -160,16 +160,24 @@ fault-overview_unknown_unit: $(PART_GDS) $(FAULT_DIR)/overview_unknown_unit/inst
 	  -rd units=$(FAULT_DIR)/overview_unknown_unit/instances.tsv -rd cells="$(CELL_LEFS)" -rd macros="$(MACRO_LEFS)" \
 	  -rd layers=$(KIT_LYP) -rd straps="M5 M6" -rd out=$(FAULT_DIR)/overview_unknown_unit/picture.png -rd width=760 -rd height=1080)
 
-# The release figures read the sign-off reports of both revisions, so this case runs after sign-off.
+# The release figures read the sign-off reports of every revision, so these cases run after sign-off.
 RELEASE_REPORTS = --report l2re_part=$(1):part --report l2re_top=$(BUILD)/signoff/l2re_top/report.json:top \
   --report l2re_part_b0=$(BUILD)/signoff/l2re_part_b0/report.json:part_b0 \
-  --report l2re_top_b0=$(BUILD)/signoff/l2re_top_b0/report.json:top_b0
+  --report l2re_top_b0=$(BUILD)/signoff/l2re_top_b0/report.json:top_b0 \
+  --report l2re_part_c0=$(BUILD)/signoff/l2re_part_c0/report.json:part_c0 \
+  --report l2re_top_c0=$(BUILD)/signoff/l2re_top_c0/report.json:top_c0
 FAULT_CASES_AFTER_SIGNOFF += release_figures_no_ir
 fault_message_release_figures_no_ir := FAIL: l2re_part .*: no check ir
 fault-release_figures_no_ir:
 	@mkdir -p $(FAULT_DIR)
 	@python3 tests/cases/report_without_ir.py $(BUILD)/signoff/l2re_part/report.json $(FAULT_DIR)/report_without_ir.json
 	$(call fault_run,release_figures_no_ir,python3 scripts/release_figures.py $(call RELEASE_REPORTS,$(FAULT_DIR)/report_without_ir.json))
+FAULT_CASES_AFTER_SIGNOFF += release_figures_no_leakage
+fault_message_release_figures_no_leakage := FAIL: l2re_part .*: power check has no figure leakage_power_mw
+fault-release_figures_no_leakage:
+	@mkdir -p $(FAULT_DIR)
+	@python3 tests/cases/report_without_leakage.py $(BUILD)/signoff/l2re_part/report.json $(FAULT_DIR)/report_without_leakage.json
+	$(call fault_run,release_figures_no_leakage,python3 scripts/release_figures.py $(call RELEASE_REPORTS,$(FAULT_DIR)/report_without_leakage.json))
 
 # Every fault in turn
 # Each case runs even where an earlier one is missed, and any miss fails the target.

@@ -8,8 +8,13 @@ file mkdir $final
 
 # Fill every row
 # Taps stay where they are, and only plain fillers go in, because decaps added after routing can break
-# spacing to the wires.
-filler_placement $fill_masters
+# spacing to the wires. A database that holds SLVT cells (revision C0) takes the SLVT fillers too, since the
+# placer fills beside each flavour with its own.
+set fillers $fill_masters
+if {[[ord::get_db] findMaster FILLER_ASAP7_75t_SL] ne "NULL"} {
+  lappend fillers FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+filler_placement $fillers
 global_connect
 check_placement
 
@@ -17,7 +22,7 @@ check_placement
 write_db $final/$level.odb
 write_def $final/$level.def
 # Leave the physical cells out of the netlist, because they have no function to simulate or time.
-write_verilog -remove_cells [concat $tap_master $fill_masters] $final/$level.v
+write_verilog -remove_cells [concat $tap_master $fillers] $final/$level.v
 save_stage 10_final
 
 # Extract

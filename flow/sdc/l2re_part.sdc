@@ -7,17 +7,19 @@ if {[info exists ::sdc_mode]} { set mode $::sdc_mode }
 if {$mode ni {func shift}} { error "l2re_part.sdc: unknown mode $mode" }
 
 # Select revision
-# B0 runs the main clock at 1.0 GHz, A0 at 960 MHz.
+# C0 runs the main clock at 1.1 GHz, B0 at 1.0 GHz, A0 at 960 MHz.
 set revision A0
 if {[info exists ::env(L2RE_REVISION)]} { set revision $::env(L2RE_REVISION) }
 if {[info exists ::L2RE_REVISION]} { set revision $::L2RE_REVISION }
-if {$revision ni {A0 B0}} { error "l2re_part.sdc: unknown revision $revision" }
+if {$revision ni {A0 B0 C0}} { error "l2re_part.sdc: unknown revision $revision" }
 
 # Clocks
 if {$mode ne "func"} {
   set clk_period 5000.0
 } elseif {$revision eq "B0"} {
   set clk_period 1000.0
+} elseif {$revision eq "C0"} {
+  set clk_period 909.1
 } else {
   set clk_period 1041.6
 }
