@@ -121,14 +121,22 @@ $(HANDOFF_DIR)/B0/eco/%_round1.txt: b0-changes-%
 	@cp $(BUILD)/$*_b0/reports/eco_changes.txt $@
 HANDOFF_FILES_B0 += $(HANDOFF_DIR)/B0/eco/l2re_part_round1.txt $(HANDOFF_DIR)/B0/eco/l2re_top_round1.txt
 
-# Changed instances of C0's round against B0, and the profile of B0 against the C0 constraints that planned it
-$(HANDOFF_DIR)/C0/eco/%_round1.txt: c0-changes-%
+# Changed instances of C0's rounds: all rounds against B0, and each round against its start; and the profile
+# of B0 against the C0 constraints that planned them
+$(HANDOFF_DIR)/C0/eco/%_all_rounds.txt: c0-changes-%
 	@mkdir -p $(@D)
 	@cp $(BUILD)/$*_c0/reports/eco_changes.txt $@
 $(HANDOFF_DIR)/C0/eco/%_profile.txt: $(BUILD)/%_c0/profile_b0/classes.txt
 	@mkdir -p $(@D)
 	@cp $< $@
-HANDOFF_FILES_C0 += $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/C0/eco/$(level)_round1.txt $(HANDOFF_DIR)/C0/eco/$(level)_profile.txt)
+define handoff_c0_round_rules
+$(HANDOFF_DIR)/C0/eco/$(1)_round$(2).txt: c0-round-changes-$(1)-$(2)
+	@mkdir -p $$(@D)
+	@cp $(BUILD)/$(1)_c0/reports/eco_changes_round$(2).txt $$@
+HANDOFF_FILES_C0 += $(HANDOFF_DIR)/C0/eco/$(1)_round$(2).txt
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach round,$(C0_ROUNDS_$(level)),$(eval $(call handoff_c0_round_rules,$(level),$(round)))))
+HANDOFF_FILES_C0 += $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/C0/eco/$(level)_all_rounds.txt $(HANDOFF_DIR)/C0/eco/$(level)_profile.txt)
 
 # Manifest
 # It names the commit and the sign-off report that judged each level's database, and fails where no report

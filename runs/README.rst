@@ -76,7 +76,25 @@ r2     l2re_part  sign-off      +55.9     0         +10.3    0         0      4,
 r2     l2re_top   sign-off      +100.8    0         +10.5    0         0      2,557     r2_release
 r2     l2re_part  B0 sign-off   +43.4     0         +10.3    0         0      4,457     r2_release
 r2     l2re_top   B0 sign-off   +80.0     0         +10.5    0         0      2,557     r2_release
+g1     l2re_part  B0 at C0      -62.1     -39,276   +11.0    n/a       n/a    n/a       g1_c0_speed_grade
+g1     l2re_top   B0 at C0      -13.3     -36.8     +11.4    n/a       n/a    n/a       g1_c0_speed_grade
+g2     l2re_part  C0 trial      -61.5     n/a       n/a      n/a       n/a    n/a       g1_c0_speed_grade
+g3     l2re_part  C0 trial      -50.1     n/a       +11.0    n/a       n/a    n/a       g1_c0_speed_grade
+g4     l2re_part  C0 trial      +9.9      0         +11.0    0         n/a    n/a       g1_c0_speed_grade
+g5     l2re_part  C0 trial      +10.1     0         +11.0    0         n/a    n/a       g1_c0_speed_grade
+g6     l2re_part  C0 trial      +9.9      0         +11.0    0         n/a    n/a       g1_c0_speed_grade
+g7     l2re_part  C0 trial      +10.5     0         +9.2     0         n/a    n/a       g1_c0_speed_grade
+g8     l2re_part  C0 trial      +5.2      0         +9.2     0         n/a    n/a       g1_c0_speed_grade
+g9     l2re_part  C0 trial      +10.1     0         +9.2     0         n/a    n/a       g1_c0_speed_grade
+g10    l2re_top   C0 trial      +6.2      0         +11.4    0         n/a    n/a       g1_c0_speed_grade
+e6     l2re_part  C0 final      -3.1      -8.8      +9.2     0         0      n/a       g1_c0_speed_grade
+e6     l2re_top   C0 final      +10.6     0         +11.2    0         0      n/a       g1_c0_speed_grade
+g11    l2re_part  C0 trial      +5.1      0         +9.2     0         n/a    n/a       g1_c0_speed_grade
+e7     l2re_part  C0 round 1    -1.7      -6.0      +10.1    0         0      n/a       g1_c0_speed_grade
+e7     l2re_part  C0 final      +2.7      0         +10.1    0         0      4,502     g1_c0_speed_grade
+e7     l2re_top   C0 final      +5.8      0         +11.2    0         0      2,615     g1_c0_speed_grade
 =====  =========  ============  ========  ========  =======  ========  =====  ========  ================
 
-In rows of both levels the figures are the partition's, except the top's hold in b4 and f2, which set
+Trial rows (C0 trial) give the round's estimate before routing, on extracted wires for unchanged nets and
+global routes for changed ones. In rows of both levels the figures are the partition's, except the top's hold in b4 and f2, which set
 the row's hold. DRC is the router's count; the sign-off DRC deck was first run in s1.
