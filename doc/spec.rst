@@ -14,7 +14,8 @@ the writeback queue and the completion counters.
 
 The block is built in ASAP7. Revision A0 runs the main clock at 960 MHz.
 Revision B0 runs it at 1.0 GHz and differs from A0 only by a timing ECO on the
-routed database.
+routed database. The speed grade C0 runs it at 1.1 GHz and differs from B0
+only by timing ECO rounds on the routed B0 database.
 
 The ports, the register map, the ring frame and the outcome of every
 collision at the ports are given in the interface specification. The
@@ -780,7 +781,7 @@ clock         func        shift       drives
                                       side
 ============  ==========  ==========  =========================================
 
-In revision B0, ``clk`` is 1000 ps in func mode. In shift mode ``scan_en`` is
+In revision B0, ``clk`` is 1000 ps in func mode, and in C0 909.1 ps. In shift mode ``scan_en`` is
 held at 1 and both clocks run at 200 MHz. In func mode ``scan_en`` is 0.
 
 The setup uncertainty is 30 ps and the hold uncertainty 8 ps, on both clocks in
@@ -1005,15 +1006,15 @@ The partition's budgets are derived from these.
 * Each scan chain ends in a lock-up latch that launches on the falling edge, so
   ``scan_in`` and ``scan_out`` get 30% of their chain's clock.
 
-=========================================  =====  ======  =======  ==========
-partition ports                            clock  budget  A0       B0
-=========================================  =====  ======  =======  ==========
-``st_valid``, ``st_addr``, ``st_ready``    clk    45%     468.7    450.0 ps
-``cmd_*``, ``node_id``, ``rec_credit``,    clk    70%     729.1    700.0 ps
+=========================================  =====  ======  =======  =======  ==========
+partition ports                            clock  budget  A0       B0       C0
+=========================================  =====  ======  =======  =======  ==========
+``st_valid``, ``st_addr``, ``st_ready``    clk    45%     468.7    450.0    409.1 ps
+``cmd_*``, ``node_id``, ``rec_credit``,    clk    70%     729.1    700.0    636.4 ps
 ``cmd_ready``, ``rec_*``
-``ring_in_*``, ``ring_out_*``              ring   50%     2,500    2,500 ps
-``scan_in``, ``scan_out``                  chain  30%     312.5    300.0 ps
-=========================================  =====  ======  =======  ==========
+``ring_in_*``, ``ring_out_*``              ring   50%     2,500    2,500    2,500 ps
+``scan_in``, ``scan_out``                  chain  30%     312.5    300.0    272.7 ps
+=========================================  =====  ======  =======  =======  ==========
 
 The flat timing of the whole hierarchy checks the real paths across the
 boundary in place of these budgets.
@@ -1105,3 +1106,19 @@ recorded.
 The ECO must recover 41.6 ps on every path that is closer than that to the A0
 limit. You keep the ECO small by designing every path for 1000 ps from the
 start and by closing A0 with that margin where it is cheap.
+
+Speed grade C0
+==============
+
+C0 raises the main clock to 1.1 GHz (909.1 ps) in func mode by timing ECO
+rounds on the routed B0 databases of both levels, under the rules of B0: the
+same items are frozen, all rounds together may change at most 4% of a level's
+standard cells, counted as for B0 against the B0 database, and every other
+target holds at the C0 period, the port budgets at the same shares of it. Scan
+shift and the ring clock stay at 200 MHz.
+
+The rounds may swap cells to LVT or SLVT within the 28% share and size them; a
+swap or upsizing that breaks hold at FF is repaired with the hold cells inside
+the same count. Each round is proved equivalent to the RTL with scan held off
+and signed off again with its own configuration, whose frozen table starts at
+B0's routed database. A0 and B0 are built and signed off as before.

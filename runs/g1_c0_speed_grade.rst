@@ -123,3 +123,34 @@ exact.
 
 e7 is the build kept: round 1 of the partition with g6's settings, round 2 with swaps only (40 at most,
 steps of 10, margin 5 ps), and one top round as g10 with a 10 ps margin, reading the partition's C0 views.
+
+Rounds of e7, by level
+----------------------
+
+Figures after each round's final extraction, in the flow's timing (slow corner for setup, worst of slow and
+fast for hold), with the profile of the round's result (``make c0``: ``round1/profile``, ``profile``) and
+the count against the round's start (``make c0-round-changes-LEVEL-N``). Swaps are changes of flavour only,
+sizes changes of drive; the count of the frozen check calls both resized.
+
+=============  =====  ======  =====  =====  =====  =====  ======  ======  ==============  ===================
+level          round  swaps   sizes  added  moved  total  setup   hold    SLVT            still failing
+=============  =====  ======  =====  =====  =====  =====  ======  ======  ==============  ===================
+``l2re_part``  1      1,162   92     0      0      1,254  -1.7    +10.1   1,169 (3.4%)    6 ends, TNS -6.0 ps,
+                                                                                          u_summary ->
+                                                                                          u_record_fifo
+``l2re_part``  2      40      0      0      0      40     +2.7    +10.1   1,209 (3.5%)    none
+``l2re_top``   1      100     0      0      0      100    +5.8    +11.2   100 (0.6%)      none
+=============  =====  ======  =====  =====  =====  =====  ======  ======  ==============  ===================
+
+All rounds together changed 1,294 partition instances (3.72% of 34,799, limit 1,391) and 100 top instances
+(0.58% of 17,273, limit 690); the frozen check of sign-off counts the same (r3). The top's round read the
+partition's C0 views. The partition's first round was not timed flat: it was not a deliverable, and the
+second round followed before the top's round. Flat timing of the final C0 netlists (``make
+own-checks-c0``): func mode setup +2.7 ps at slow, hold +8.0 ps at fast; shift mode setup +680.6 ps at
+slow, hold +8.0 ps at fast.
+
+What each step gained against the plan: the first 500 swaps, all in the shared cones, took the partition's
+TNS from -39.3 ns to -2.9 ns as planned, but left the worst endpoints (the u_buffer and u_store_input
+classes, few endpoints each) at -50.8 ps, because their cells score low against the record FIFO's wide
+cone; the next 500 scripted swaps and the repair's 162 swaps and 92 sizes closed them. Routing the sized cells' nets took
+11.6 ps back (estimate +9.9 ps, routed -1.7 ps), which round 2 recovered with swaps that move no wire.
