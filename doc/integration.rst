@@ -9,9 +9,10 @@ ring. It sends writeback requests to the tag pipeline over a credit link and
 completions back to the slice's control. The top holds its own logic and two
 SRAMs, and the four sub-bank partitions ``u_part0`` to ``u_part3``, which are
 one hardened block, ``l2re_part``, placed four times. The block is built in
-ASAP7 and is delivered in two revisions, A0 at 960 MHz and B0 at 1.0 GHz. The
-ports are described in the interface specification. Where this guide gives one
-figure, it holds for both revisions.
+ASAP7 and is delivered in three revisions, A0 at 960 MHz, B0 at 1.0 GHz and
+the speed grade C0 at 1.1 GHz. The ports are described in the interface
+specification. Where this guide gives one figure, it holds for A0 and B0;
+C0's own figures are in its section below, and the rest holds for C0 too.
 
 Revisions A0 and B0
 ===================
@@ -83,6 +84,75 @@ partitions are identical in the final DEFs of both revisions, and the B0 top
 is judged with the supply feed points of A0. The final netlists of both
 revisions hold the same scan flops and lock-up latches, and the scan shift
 check finds the same chain lengths in both.
+
+Revision C0
+===========
+
+C0 differs from B0 in the period of the main clock in func mode (909.1 ps,
+1.1 GHz; scan shift and the ring clock as before) and in the cells that its
+timing ECO rounds changed on the routed B0 databases (run e7, ``make c0``):
+cells swapped to SLVT and a few sized, nothing added, moved or removed. You
+connect and tie it as A0 and B0; the outline, pins, SRAMs, power grid and
+clock trees are B0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - C0
+   * - ``clk`` in func mode
+     - 909.1 ps (1.1 GHz)
+   * - database
+     - the routed B0 databases after the C0 rounds, run e7 (``make c0``)
+   * - sign-off configurations
+     - ``signoff/l2re_part_c0.toml``, ``signoff/l2re_top_c0.toml``
+   * - setup slack at SS, partition and top
+     - +12.3 ps, +14.9 ps
+   * - hold slack, worst corner, partition and top
+     - +8.7 ps, +10.5 ps
+   * - SLVT share, partition and top
+     - 3.5% (1,209 cells), 0.6% (100 cells)
+   * - static drop, worst rail, partition and top
+     - 0.336% (2.35 mV), 0.954% (6.68 mV), together 1.29% of the 3%
+   * - power at the workload, typical corner
+     - 19.46 mW a partition, 96.40 mW for the block
+
+The figures are those of the sign-off report of each C0 configuration, which
+gives SIGNOFF PASS at both levels, in the release run r3 of release 1.2.
+
+=============  ========  =====  ==========  =======  =====  =======  =====  =====
+level          round     start  swaps       sizes    added  moved    all    share
+=============  ========  =====  ==========  =======  =====  =======  =====  =====
+``l2re_part``  1         B0     1,162       92       0      0        1,254  3.60%
+``l2re_part``  2         1      40          0        0      0        40     0.11%
+``l2re_part``  1 and 2   B0     1,202       92       0      0        1,294  3.72%
+``l2re_top``   1         B0     100         0        0      0        100    0.58%
+=============  ========  =====  ==========  =======  =====  =======  =====  =====
+
+The shares are of the B0 level's 34,799 and 17,273 cells; the limit is 4% for
+all rounds together. The frozen check of both C0 sign-off reports counts the
+same 1,294 and 100 resized cells, and no added, removed or moved one. The
+partition's rounds were made once and serve all four placements; the top's
+round read the partition's C0 views. The counts come from
+``build/LEVEL_c0/reports/eco_changes*.txt``, in the hand-off under ``eco/``.
+
+What differs in the views:
+
+- The final netlists, DEFs and streams of both levels hold SLVT cells (names
+  ending in ``_SL``). A flow that reads them needs the kit's SLVT LEF, Liberty
+  and GDS beside the RVT and LVT ones; ``eco/c0.mk`` lists the files, and the
+  C0 stream already holds their layouts.
+- The partition's abstract LEF has B0's outline, pins and metal obstructions,
+  and adds obstructions on the SLVT implant layers (``SLVTN``, ``SLVTP``) over
+  the whole outline. Its Liberty views at the three corners are written from
+  the C0 database and its extracted wires, one corner a session, as for A0
+  and B0.
+- The written constraints of func mode have ``clk`` at 909.1 ps and the port
+  delays at the same shares of that period (see Port budgets). Shift mode is
+  unchanged.
+- The hand-off holds each round's changed-instance report, all rounds against
+  B0, and the profile of B0 against the C0 constraints that planned them.
 
 Outline and pins
 ================
@@ -265,12 +335,12 @@ other functional port against ``clk``. If your ring clock is made by dividing
 a faster clock, bring the divided clock itself to ``ring_clk`` and time the
 ring ports against it.
 
-===============  ============  ============  ============
-clock            func, A0      func, B0      shift
-===============  ============  ============  ============
-``clk``          1041.6 ps     1000 ps       5 ns
-``ring_clk``     5 ns          5 ns          5 ns
-===============  ============  ============  ============
+===============  ============  ============  ============  ============
+clock            func, A0      func, B0      func, C0      shift
+===============  ============  ============  ============  ============
+``clk``          1041.6 ps     1000 ps       909.1 ps      5 ns
+``ring_clk``     5 ns          5 ns          5 ns          5 ns
+===============  ============  ============  ============  ============
 
 In func mode ``scan_en`` is 0. In shift mode ``scan_en`` is held at 1 and
 both clocks run at 200 MHz. Both clocks carry 30 ps of setup and 8 ps of hold
@@ -313,35 +383,40 @@ before it either.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 12 10 14 14 14
+   :widths: 32 10 10 12 12 12 12
 
    * - ports
      - clock
      - share
      - func, A0
      - func, B0
+     - func, C0
      - shift
    * - ``stN_valid``, ``stN_addr``, ``stN_ready``
      - ``clk``
      - 40%
      - 416.6 ps
      - 400.0 ps
+     - 363.6 ps
      - 2,000 ps
    * - ``rel_*``, ``cmp_*``
      - ``clk``
      - 50%
      - 520.8 ps
      - 500.0 ps
+     - 454.6 ps
      - 2,500 ps
    * - ``wb_*``
      - ``clk``
      - 45%
      - 468.7 ps
      - 450.0 ps
+     - 409.1 ps
      - 2,250 ps
    * - ``ring_in_*``, ``ring_out_*``
      - ``ring_clk``
      - 50%
+     - 2,500 ps
      - 2,500 ps
      - 2,500 ps
      - 2,500 ps
@@ -350,10 +425,12 @@ before it either.
      - 10% func, 30% shift
      - 104.2 ps
      - 100.0 ps
+     - 90.9 ps
      - 1,500 ps
    * - ``scan_in[8]``, ``scan_out[8]``
      - ``ring_clk``
      - 10% func, 30% shift
+     - 500 ps
      - 500 ps
      - 500 ps
      - 1,500 ps
@@ -434,19 +511,19 @@ levels, because their drops add. A partition's drop is counted from its M6
 pins and the top's from the feed points to its own cells and to the
 partitions' pins. The analysis holds every feed point at the ideal supply.
 
-=============  ======================  ======================  ======================
-level          limit                   A0                      B0
-=============  ======================  ======================  ======================
-``l2re_part``  1.8% (12.6 mV)          0.315% (2.21 mV)        0.321% (2.25 mV)
-``l2re_top``   1.2% (8.4 mV)           0.838% (5.87 mV)        0.872% (6.10 mV)
-together       3.0%                    1.15%                   1.19%
-=============  ======================  ======================  ======================
+=============  ======================  ======================  ======================  ======================
+level          limit                   A0                      B0                      C0
+=============  ======================  ======================  ======================  ======================
+``l2re_part``  1.8% (12.6 mV)          0.315% (2.21 mV)        0.321% (2.25 mV)        0.336% (2.35 mV)
+``l2re_top``   1.2% (8.4 mV)           0.838% (5.87 mV)        0.872% (6.10 mV)        0.954% (6.68 mV)
+together       3.0%                    1.15%                   1.19%                   1.29%
+=============  ======================  ======================  ======================  ======================
 
 The limits are ``ir_drop_pct`` of ``signoff/l2re_part.limits.toml`` and
 ``signoff/l2re_top.limits.toml`` (the B0 configurations repeat them), in mV at
 the typical supply of 0.7 V. The drops are the worst rail of the ``ir`` check
-in the sign-off report of each level and revision of run r2 (``VSS`` at both
-levels), at the tag SRAM of the partition and at a clock leaf buffer beside
+in the sign-off report of each level and revision of run r2, and of run r3
+for C0 (``VSS`` at both levels), at the tag SRAM of the partition and at a clock leaf buffer beside
 the queue SRAMs of the top. They are estimates, because the SRAMs'
 power rests on a typical view (see SRAMs).
 
@@ -775,9 +852,12 @@ chain.
 Hand-off
 ========
 
-Both revisions are handed off as files, built by ``make handoff`` (both
-revisions), ``make handoff-A0`` or ``make handoff-B0`` into
-``build/handoff/A0/`` and ``build/handoff/B0/``. The targets first bring the
+The three revisions are handed off as files, built by ``make handoff`` (all
+three), ``make handoff-A0``, ``make handoff-B0`` or ``make handoff-C0`` into
+``build/handoff/A0/``, ``build/handoff/B0/`` and ``build/handoff/C0/``. C0's
+files are made in the same way from the C0 databases (``make c0``,
+``make views-c0`` and the top's view stages of ``make handoff-C0``), with
+the C0 constraints and the SLVT cells' Liberty. The targets first bring the
 databases of the revision up to date through the targets named below, and
 then copy or write each file.
 
@@ -823,6 +903,13 @@ then copy or write each file.
    * - ``eco/l2re_top_round1.txt``, ``eco/l2re_part_round1.txt``
      - B0 only, the changed-instance report of the ECO round, run e5
      - ``make b0-changes-l2re_top``, ``make b0-changes-l2re_part``
+   * - ``eco/LEVEL_roundN.txt``, ``eco/LEVEL_all_rounds.txt``,
+       ``eco/LEVEL_profile.txt``
+     - C0 only: the changed-instance report of each round against its
+       start and of all rounds against B0, and the profile of B0 against
+       the C0 constraints, run e7
+     - ``make c0-round-changes-LEVEL-N``, ``make c0-changes-LEVEL``,
+       ``make profile-c0``
    * - ``manifest.txt``
      - each file with its size and SHA-256, the commit, and the sign-off
        report that judged it
@@ -843,4 +930,4 @@ at the top, in the sign-off reports of A0 in run r2). Markers of the rules that 
 blocks of the kit break too were not judged. The manifest names the sign-off
 runs of ``make signoff`` that judged the databases. The release runs, made
 with the command's release option after the hand-off, are recorded in the
-run record of release 1.1.
+run records of release 1.1 (r2) and release 1.2 (r3).

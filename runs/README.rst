@@ -93,6 +93,12 @@ g11    l2re_part  C0 trial      +5.1      0         +9.2     0         n/a    n/
 e7     l2re_part  C0 round 1    -1.7      -6.0      +10.1    0         0      n/a       g1_c0_speed_grade
 e7     l2re_part  C0 final      +2.7      0         +10.1    0         0      4,502     g1_c0_speed_grade
 e7     l2re_top   C0 final      +5.8      0         +11.2    0         0      2,615     g1_c0_speed_grade
+r3     l2re_part  sign-off      +55.9     0         +10.3    0         0      4,457     r3_release
+r3     l2re_top   sign-off      +100.8    0         +10.5    0         0      2,557     r3_release
+r3     l2re_part  B0 sign-off   +43.4     0         +10.3    0         0      4,457     r3_release
+r3     l2re_top   B0 sign-off   +80.0     0         +10.5    0         0      2,557     r3_release
+r3     l2re_part  C0 sign-off   +12.3     0         +8.7     0         0      4,456     r3_release
+r3     l2re_top   C0 sign-off   +14.9     0         +10.5    0         0      2,557     r3_release
 =====  =========  ============  ========  ========  =======  ========  =====  ========  ================
 
 Trial rows (C0 trial) give the round's estimate before routing, on extracted wires for unchanged nets and

@@ -1,4 +1,4 @@
-g1 to g10, e6 and e7: speed grade C0 at 1.1 GHz
+g1 to g11, e6 and e7: speed grade C0 at 1.1 GHz
 ================================================
 
 Revision C0 runs the main clock at 1.1 GHz (909.1 ps) and is made by timing ECO rounds on the routed B0
@@ -86,7 +86,7 @@ the partition's budget is 1,391 (4% of 34,799), the top's 690 (4% of 17,273).
 run    settings                                                   swaps    other    changes   WNS (ps)
 =====  =========================================================  =======  =======  ========  ===========
 g2     repair only, threshold swaps as its only move, margin 10   26       0        26        -61.5
-g3     repair only, swaps and sizing, margin 10                   12       194      206       -50.1
+g3     repair only, swaps and sizing, margin 10                   12       209      206       -50.1
 g4     1,000 scripted swaps ranked by failing paths through the   1,161    96       1,257     +9.9
        cell, steps of 100, then repair
 g5     as g4, ranked by the sum of the paths' misses              1,235    108      1,343     +10.1
@@ -97,11 +97,17 @@ g9     swaps only, up to 1,300, then repair by swaps only         1,422    70   
 g10    top: as g8 with 600 swaps at most                          74       0        74        +6.2
 =====  =========================================================  =======  =======  ========  ===========
 
+For g2 and g3 the swaps and the other changes are the repair's own counts, in which a cell changed twice
+counts twice. g2 and g3 ran before the round read the SLVT LEF into the database (the database keeps the
+libraries it was built with), so their repair could swap only between RVT and LVT; they show the repair's
+stopping rule, not the reach of SLVT. From g4 on, SLVT was available.
+
 What they showed:
 
 - The repair alone stops early (g2, g3): it prices the gain of each further step against its area and
   finds each step dearer than the slack it buys, and its threshold swaps go cell by cell along the worst
-  path. Raising that price was not tried, since the cone is wide and the count, not area, binds.
+  path. Raising that price was not tried, since the cone is wide and the count, not area, binds; nor was
+  the repair alone tried again once SLVT was loaded.
 - Scripted swaps by shared misses (g4 to g6) reach the margin within the budget; steps of 50 let the
   ranking follow the changing worst paths and spent fewer cells than steps of 100 (g6 against g5).
 - Swapping start registers (g7) gained nothing on setup and its faster clock-to-output cost 39 hold

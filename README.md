@@ -7,13 +7,57 @@ level `l2re_top` holds the release sequencer, the four-way record merge, the 256
 queue and the completion counters. Each of the slice's four sub-banks has its own summary partition
 `l2re_part`, which is hardened once and placed four times. The block has ten SRAMs and is built in
 ASAP7. Revision A0 runs at 960 MHz; revision B0 reaches 1.0 GHz by a timing ECO on the routed A0
-database.
+database, and the speed grade C0 reaches 1.1 GHz by timing ECO rounds on the routed B0 databases.
 
 ![Routed top: the four partitions along the south edge with their SRAMs, the top's logic and its two queue SRAMs above, and the M7 supply straps](doc/images/l2re_top_overview.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst)
 and the design review in [doc/design_review.rst](doc/design_review.rst).
+
+## Release 1.2
+
+Release 1.2 is commit c1fac76 (tag `release-1.2`): revisions A0 and B0 as released in 1.1, and the
+speed grade C0 at 1.1 GHz (909.1 ps), both levels. From a clean clone of commit a51f2da with an empty
+`build/`, `make signoff` rebuilt the three revisions and judged them, with the figures recorded
+(`SIGNOFF_FLAGS=--record`), and exited 0: SIGNOFF PASS at `l2re_part`, `l2re_top`, `l2re_part_b0`,
+`l2re_top_b0`, `l2re_part_c0` and `l2re_top_c0`, and every own check passed at every revision (run r3).
+A0 and B0 rebuilt to the same final DEFs and recorded the same figures as in release 1.1. Commits
+64c98b3 and c1fac76 add to a51f2da the hand-off of C0's per-round reports, C0's recorded figures and
+documents, and change no input of the build. On c1fac76, `make handoff` wrote the hand-off of the three
+revisions, and the sign-off command with `--release` passed all six configurations. The verdicts, the
+hand-off and the release runs are in [runs/r3_release.rst](runs/r3_release.rst), the profile, trials and
+rounds of C0 in [runs/g1_c0_speed_grade.rst](runs/g1_c0_speed_grade.rst).
+
+Closed at 1.2:
+
+- C0 signs off at 1.1 GHz at both levels: setup +12.3 ps in the partition and +14.9 ps at the top, hold
+  +8.7 and +10.5 ps (r3). Every other target holds at C0's period, the port budgets at the same shares.
+- The routed B0 databases, timed against the C0 constraints (`make profile-c0`, run g1), failed 935
+  partition endpoints by up to 62.1 ps (TNS -39.3 ns), 853 of them the record FIFO's entries behind one
+  wide compare cone, and 6 top endpoints by up to 13.3 ps. No port path and no path through an SRAM or
+  a partition failed, so threshold swaps and sizing could close every class.
+- The partition took two rounds, 1,254 and 40 instances (1,294 in all, 3.72% of 34,799: 1,202 threshold
+  swaps to SLVT and 92 sizes), and the top one round of 100 swaps (0.58%). Nothing was added,
+  moved or removed, and the frozen check of both C0 reports counts the same. SLVT share: 3.5% of the
+  partition's cells, 0.6% of the top's.
+- Power at the workload, typical corner, rises from B0 to C0 by the clock: 18.44 to 19.46 mW in the
+  partition and 91.20 to 96.40 mW for the block; the partition's leakage from 0.277 to 0.297 mW (+7%)
+  by the SLVT swaps, the top's own from 0.264 to 0.265 mW.
+- `make handoff` writes C0's hand-off beside A0's and B0's, with each round's changed instances and the
+  profile that planned them.
+
+Open at 1.2:
+
+- Every item open at 1.1 stays open (below).
+- C0's partition keeps +2.7 ps of setup in the flow's own timing and in flat timing (+12.3 ps at
+  sign-off): 97 instances of the 4% remain for any later change of C0.
+- At 909.1 ps the timer finds no common period of `clk` and `ring_clk` (warning STA-1010); the crossings
+  are bounded by their own maximum delays, so timing is not changed, but the sign-off's constraint audit of
+  func mode runs longer.
+- A layout stage that fails after writing its database leaves outputs that make then takes as up to date
+  (seen once in this work, when a round's report folder was missing); the build has no rule to delete
+  them.
 
 ## Release 1.1
 
@@ -74,28 +118,30 @@ the make target that builds it.
 
 ## Targets and results
 
-All figures come from run r2, the clean rebuild of release 1.1, except where another run is named (see
-`runs/README.rst`). Times at SS, 0.63 V, 100 C with 5% OCV and 30 ps setup uncertainty; hold at SS,
-TT and FF with 8 ps.
+All figures come from run r3, the clean rebuild of release 1.2, except where another run is named (see
+`runs/README.rst`); A0 and B0 gave the same figures in r2. Times at SS, 0.63 V, 100 C with 5% OCV and
+30 ps setup uncertainty; hold at SS, TT and FF with 8 ps.
 
-| target | limit | partition A0 / B0 | top A0 / B0 |
+| target | limit | partition A0 / B0 / C0 | top A0 / B0 / C0 |
 |---|---|---|---|
-| main clock, setup slack | A0 960 MHz (1041.6 ps), B0 1.0 GHz (1000 ps), >= 0 | +55.9 / +43.4 ps | +100.8 / +80.0 ps |
-| worst setup path | | `cmd_op[0]` to `walk_op_q[0]` (both) | `rel_valid` to `u_sequencer.release_first[0][27]` (both) |
-| hold slack, every corner | >= 0 | +10.3 / +10.3 ps | +10.5 / +10.5 ps |
+| main clock, setup slack | A0 960 MHz (1041.6 ps), B0 1.0 GHz (1000 ps), C0 1.1 GHz (909.1 ps), >= 0 | +55.9 / +43.4 / +12.3 ps | +100.8 / +80.0 / +14.9 ps |
+| worst setup path | | `cmd_op[0]` to `walk_op_q[0]` (A0, B0); `u_buffer.g_entry[0].page_q[1]` to `u_store_input.head_segment_q[3]` (C0) | `rel_valid` to `u_sequencer.release_first[0][27]` (A0, B0); `u_record_input3.arrival[90]` to `u_merge.same_page_q[5]` (C0) |
+| hold slack, every corner | >= 0 | +10.3 / +10.3 / +8.7 ps | +10.5 / +10.5 / +10.5 ps |
 | B0 ECO changes | at most 4% of cells per level | 0 instances (e5) | 0 instances (e5) |
-| flat timing, both modes, slow and fast | slack >= 0 | | A0 setup +70.4, hold +8.0 ps; B0 setup +28.8, hold +8.0 ps (own check) |
+| C0 changes, per round | at most 4% of cells per level, all rounds | 1,254 + 40 = 1,294 instances, 3.72% (e7) | 100 instances, 0.58% (e7) |
+| flat timing, both modes, slow and fast | slack >= 0 | | A0 setup +70.4, hold +8.0 ps; B0 setup +28.8, hold +8.0 ps; C0 setup +2.7, hold +8.0 ps (own check) |
 | ring clock | 200 MHz, asynchronous | met | met |
 | port budgets (store 40%, release 50%, link 45%, ring 50%) | met at the mean clock arrival | met | met |
-| widest port register from its clock's mean | 5% of the period (52.1 / 50.0 ps) | 7.3 ps, `scan_lockup_4` (FF) | 12.0 ps, `u_issue.wb_seg[1]` |
-| partition utilisation | 56% +/- 2 | 54.6% / 54.6% (own figures) | n/a |
+| widest port register from its clock's mean | 5% of the period (52.1 / 50.0 / 45.5 ps) | 7.3 / 7.3 ps, `scan_lockup_4` (FF); 7.8 ps, `u_record_fifo.rec_q[26]` (C0, SS) | 12.0 / 12.0 / 12.1 ps, `u_issue.wb_seg[1]` |
+| partition utilisation | 56% +/- 2 | 54.6% / 54.6% / 54.6% (own figures) | n/a |
 | channels between partitions | 10 um at most | n/a | 5.17 um |
-| SLVT share of cells | 28% at most | 0% / 0% | 0% / 0% |
-| static IR drop, VDD and VSS | partition 1.8%, top 1.2% per rail | VDD 0.31 / 0.32%, VSS 0.32 / 0.32% | VDD 0.78 / 0.79%, VSS 0.84 / 0.87% |
+| SLVT share of cells | 28% at most | 0% / 0% / 3.5% | 0% / 0% / 0.6% |
+| static IR drop, VDD and VSS | partition 1.8%, top 1.2% per rail | VDD 0.31 / 0.32 / 0.33%, VSS 0.32 / 0.32 / 0.34% | VDD 0.78 / 0.79 / 0.84%, VSS 0.84 / 0.87 / 0.95% |
 | routing layers | partition to M6, top to M7 | met | met |
-| placed standard cells | about 90,000 for the block | 34,799 | 17,273 own; 156,469 with 4 partitions (**1.74x**) |
+| placed standard cells | about 90,000 for the block | 34,799 (all revisions) | 17,273 own; 156,469 with 4 partitions (**1.74x**) |
 | synthesized cells | about 20,000 per partition, 10,000 own at the top | 27,414 | 13,338 |
-| power at the workload, typical corner | | 18.03 / 18.44 mW (r1: 17.89 / 18.29) | 89.12 / 91.20 mW with the partitions (r1: 88.67 / 90.73) |
+| power at the workload, typical corner | | 18.03 / 18.44 / 19.46 mW (r1: 17.89 / 18.29) | 89.12 / 91.20 / 96.40 mW with the partitions (r1: 88.67 / 90.73) |
+| leakage in that power | | 0.277 / 0.277 / 0.297 mW | 0.264 / 0.264 / 0.265 mW, the top's own cells |
 | die area at RTL freeze | 10,836 um2 partition, 63,581 um2 top | 10,835.5 um2 | 63,580.5 um2 |
 | store hits | one per cycle per sub-bank | 100% | |
 | new-page stores | one per two cycles | 50% | |
@@ -105,8 +151,8 @@ TT and FF with 8 ps.
 | same, displaced way of a buffered page (early flush) | D + 40 cycles | 10 | |
 | coverage | 90% lines and branches | 100% / 99.6% | 100% / 99.7% |
 
-`make release-figures` prints the placed cells, worst paths, drops, port registers and power from the
-four sign-off reports of a build. The port register distance is the worst over the corners of func mode.
+`make release-figures` prints the placed cells, worst paths, drops, port registers, power and leakage
+from the six sign-off reports of a build. The port register distance is the worst over the corners of func mode.
 The mutation runs of r2 caught 96.7% of the partition's draw (75% of its control draw) and 100% of the
 top's (95%); the six survivors of the partition and one of the top are those of s9, each listed with the
 reason that no specified behaviour shows it (s9_fold_signoff).
@@ -127,19 +173,22 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make all` | both levels to GDS, the partition's views, the top's supply feed points |
-| `make signoff` | everything from a clean checkout, both revisions, then the sign-off command on each level (the two revisions side by side), the own checks of both revisions and their fault cases; `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff` | everything from a clean checkout, all three revisions, then the sign-off command on each level (the revisions side by side), the own checks of every revision and their fault cases; `SIGNOFF_FLAGS=--record` records the figures |
 | `make b0` | revision B0: the timing ECO on the routed A0 databases, the B0 views and the changed-cell count |
+| `make c0` | speed grade C0: the rounds on the routed B0 databases, the C0 views, each round's changed cells and profile |
+| `make profile-c0` | the routed B0 databases timed against the C0 constraints, by path class |
 | `make own-checks` | scan shift of every chain, four-state reset simulation, flat timing in both modes at slow and fast, utilisation, channels and SLVT share |
 | `make own-checks-b0` | the same own checks on revision B0, with its changed-cell counts |
+| `make own-checks-c0` | the same own checks on C0, with its changed-cell counts |
 | `make own-check-faults` | each own check on its bad inputs in `tests/cases/`; each must fail |
 | `make model` | the two Murphi protocol models (outside CI) |
-| `make handoff` | the hand-off of both revisions (`make handoff-A0`, `make handoff-B0`): streams, abstracts, timing views, netlists, parasitics, constraints, B0's ECO reports and a manifest; run it after `make signoff`, whose reports the manifest names |
+| `make handoff` | the hand-off of the three revisions (`make handoff-A0`, `handoff-B0`, `handoff-C0`): streams, abstracts, timing views, netlists, parasitics, constraints, the ECO reports of B0 and C0 and a manifest; run it after `make signoff`, whose reports the manifest names |
 | `make picture-LEVEL` | the layout picture of a level |
 | `make overview-l2re_top`, `make overview-l2re_part` | the overview pictures above |
 | `make area-l2re_part` | the routed partition's cell area by RTL unit and kind (`make area-diff-l2re_part AREA_BASE=...` compares two) |
 | `make equiv-final` | equivalence of the routed partition netlist to the RTL |
-| `make release-figures` | the targets table's layout figures from the four sign-off reports |
-| `make report-faults` | the fault case of the release figures, on the sign-off reports |
+| `make release-figures` | the targets table's layout figures from the six sign-off reports |
+| `make report-faults` | the fault cases of the release figures, on the sign-off reports |
 
 Set `THREADS` (default 4) to pin the thread count; a run repeats exactly at a fixed count. Keep
 `build/` out of the checkout, for example as a link to a folder under `/var/cache`.
@@ -161,7 +210,7 @@ Set `THREADS` (default 4) to pin the thread count; a run repeats exactly at a fi
 | `rtl/` | SystemVerilog of the top (`rtl/top`), the partition (`rtl/part`) and shared units and wrappers (`rtl/common`); SRAM models in `rtl/models` |
 | `tb/` | the self-checking testbench and its reference model |
 | `model/` | Murphi models of the release messages and the partition pipeline |
-| `eco/` | the timing ECO of revision B0 |
+| `eco/` | the timing ECO of revision B0 and the rounds of C0 |
 | `handoff/` | the hand-off's extraction, constraints and manifest scripts |
 | `flow/` | constraints by mode (`flow/sdc`), the layout settings of each level and one script per stage |
 | `scripts/` | the own checks |
