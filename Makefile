@@ -3,6 +3,10 @@
 include flow/kit.mk
 include tools/tools.mk
 
+# A recipe that fails removes its target, so that a stage which wrote its database before it stopped is
+# redone by the next make.
+.DELETE_ON_ERROR:
+
 BUILD ?= build
 THREADS := 4
 PART_RTL_DIR ?= rtl/part
