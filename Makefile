@@ -65,7 +65,7 @@ define run_stage
 	@echo "== $(1) $(2)"
 	@$(call stage_env,$(1)) $(4) $(pnr_run) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || \
 	  { tail -20 $(BUILD)/$(1)/logs/$(2).log; echo "$(1) $(2) failed, see $(BUILD)/$(1)/logs/$(2).log"; exit 1; }
-	@grep -h "^placed:\|^legalised:\|^scan flops\|^scan order\|^chain\|^macro\|^die\|^tree:\|^cts:\|^clock \|^sram \|^gate \|^grt\|^route:\|^antenna:\|^wiring:\|^final:\|^view:\|^Total overflow\|^power:\|^balance:" $(BUILD)/$(1)/logs/$(2).log || true
+	@grep -h "^spares:\|^placed:\|^legalised:\|^scan flops\|^scan order\|^chain\|^macro\|^die\|^tree:\|^cts:\|^clock \|^sram \|^gate \|^grt\|^route:\|^antenna:\|^wiring:\|^final:\|^view:\|^Total overflow\|^power:\|^balance:" $(BUILD)/$(1)/logs/$(2).log || true
 endef
 
 # Rules of one level
@@ -107,9 +107,13 @@ $$($(1)_DIR)/5_scan_stitch.odb: $(call stamp,$$($(1)_DIR)/4_global_place.odb flo
 $$($(1)_DIR)/6_detail_place.odb: $(call stamp,$$($(1)_DIR)/5_scan_stitch.odb flow/scripts/detail_place.tcl flow/$(1).tcl flow/sdc/$(1).sdc $(STAGE_COMMON))
 	$(call run_stage,$(1),6_detail_place,flow/scripts/detail_place.tcl,FLOW_INPUT=$$($(1)_DIR)/5_scan_stitch.odb)
 
+# Spare cells
+$$($(1)_DIR)/6_spares.odb: $(call stamp,$$($(1)_DIR)/6_detail_place.odb flow/scripts/spares.tcl flow/scripts/spare_sites.py flow/$(1).tcl flow/$(1).spares.tcl $(STAGE_COMMON))
+	$(call run_stage,$(1),6_spares,flow/scripts/spares.tcl,FLOW_INPUT=$$($(1)_DIR)/6_detail_place.odb)
+
 # Clock tree
-$$($(1)_DIR)/7_clock_tree.odb: $(call stamp,$$($(1)_DIR)/6_detail_place.odb flow/scripts/clock_tree.tcl flow/scripts/scan_order.tcl flow/$(1).tcl flow/sdc/$(1).sdc $(STAGE_COMMON))
-	$(call run_stage,$(1),7_clock_tree,flow/scripts/clock_tree.tcl,FLOW_INPUT=$$($(1)_DIR)/6_detail_place.odb FAST_LIB_FILES="$(FAST_LIBS_$(1))")
+$$($(1)_DIR)/7_clock_tree.odb: $(call stamp,$$($(1)_DIR)/6_spares.odb flow/scripts/clock_tree.tcl flow/scripts/scan_order.tcl flow/$(1).tcl flow/sdc/$(1).sdc $(STAGE_COMMON))
+	$(call run_stage,$(1),7_clock_tree,flow/scripts/clock_tree.tcl,FLOW_INPUT=$$($(1)_DIR)/6_spares.odb FAST_LIB_FILES="$(FAST_LIBS_$(1))")
 
 # Global route
 $$($(1)_DIR)/8_global_route.odb: $(call stamp,$$($(1)_DIR)/7_clock_tree.odb flow/scripts/global_route.tcl flow/$(1).tcl flow/sdc/$(1).sdc $(STAGE_COMMON))
@@ -138,10 +142,11 @@ $$($(1)_DIR)/final/$(1).png: $$($(1)_DIR)/final/$(1).gds flow/scripts/picture.py
 	  { tail -5 $$($(1)_DIR)/logs/14_picture.log; exit 1; }
 	@grep -h "^picture" $$($(1)_DIR)/logs/14_picture.log
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) global-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1) picture-$(1)
+.PHONY: synth-$(1) floorplan-$(1) spares-$(1) place-$(1) global-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1) picture-$(1)
 synth-$(1): $$($(1)_DIR)/synth.v
 floorplan-$(1): $$($(1)_DIR)/2_pdn.odb
 global-$(1): $$($(1)_DIR)/5_scan_stitch.odb
+spares-$(1): $$($(1)_DIR)/6_spares.odb
 place-$(1): $$($(1)_DIR)/6_detail_place.odb
 cts-$(1): $$($(1)_DIR)/7_clock_tree.odb
 grt-$(1): $$($(1)_DIR)/8_global_route.odb
@@ -163,8 +168,9 @@ $(eval $(call level_rules,l2re_top))
 # Overview picture of the top, with its partitions, SRAMs, own logic and M7 straps
 OVERVIEW_GDS := $(BUILD)/l2re_top/final/l2re_top.gds
 TOP_OVERVIEW := $(BUILD)/l2re_top/final/l2re_top_overview.png
-$(TOP_OVERVIEW): $(OVERVIEW_GDS) flow/scripts/overview.py
+$(TOP_OVERVIEW): $(OVERVIEW_GDS) flow/scripts/overview.py spares-check-l2re_part-a0 spares-check-l2re_top-a0
 	@$(KLAYOUT) -zz -r flow/scripts/overview.py -rd gds=$< -rd macros="$(MACRO_LEFS)" -rd partition=l2re_part \
+	  -rd spares_top=$(call spare_list,l2re_top,a0) -rd spares_part=$(call spare_list,l2re_part,a0) \
 	  -rd strap_layer=70 -rd out=$@ -rd width=600 -rd height=420 > $(BUILD)/l2re_top/logs/14_overview.log 2>&1 || \
 	  { tail -5 $(BUILD)/l2re_top/logs/14_overview.log; exit 1; }
 	@grep -h "^overview" $(BUILD)/l2re_top/logs/14_overview.log
@@ -287,8 +293,10 @@ $(SIM_CELLS): $(call stamp,flow/kit.mk tools/tools.mk)
 SIM_MODELS := $(SIM_CELLS) scripts/clock_gate_cells.sv rtl/models/fakeram_256x64.sv rtl/models/fakeram_256x128.sv
 PART_NETLIST := $(PART_DIR)/final/l2re_part.v
 TOP_NETLIST := $(BUILD)/l2re_top/final/l2re_top.v
-# Every scan flop lies on one chain, so the chains' lengths add up to the scan flops in the netlist.
-scan_flops = $(shell grep -cE '^ *SDFH' $(1) 2>/dev/null)
+# Every scan flop but the spares lies on one chain, so the chains' lengths add up to the other scan flops in
+# the netlist.
+SPARE_PREFIX := spare_
+scan_flops = $(shell grep -E '^ *SDFH' $(1) 2>/dev/null | grep -vc ' $(SPARE_PREFIX)')
 
 # Scan shift through every chain of the partition
 .PHONY: scan-shift-l2re_part scan-shift-l2re_top
@@ -343,8 +351,25 @@ figures-l2re_part: $(PART_DIR)/final/l2re_part.odb
 figures-l2re_top: $(BUILD)/l2re_top/final/l2re_top.odb
 	$(call run_check,l2re_top,$<,layout_figures)
 
+# Spare cells of each revision
+# A0's check writes each level's list of spares, which the B0 and C0 checks compare with their own.
+SPARE_DIR := $(BUILD)/spares
+spare_list = $(SPARE_DIR)/$(1)_$(2).tsv
+define spare_check
+.PHONY: spares-check-$(1)-$(2)
+spares-check-$(1)-$(2): $(3) $(if $(4),spares-check-$(1)-a0)
+	@echo "== $(1) $(2) spare cells"
+	@mkdir -p $(SPARE_DIR)
+	@$$(call $(or $(5),check_env),$(1),$(3)) SPARE_LIST=$(call spare_list,$(1),$(2)) $(if $(4),SPARE_BASE=$(call spare_list,$(1),a0)) \
+	  $$(pnr_run) scripts/check_spares.tcl > $(SPARE_DIR)/$(1)_$(2).log 2>&1; status=$$$$?; \
+	  grep "^spares:\|^FAIL\|^  \|^Error" $(SPARE_DIR)/$(1)_$(2).log | head -40; exit $$$$status
+endef
+$(eval $(call spare_check,l2re_part,a0,$(PART_DIR)/final/l2re_part.odb,))
+$(eval $(call spare_check,l2re_top,a0,$(BUILD)/l2re_top/final/l2re_top.odb,))
+
 .PHONY: own-checks
-own-checks: scan-shift-l2re_part scan-shift-l2re_top reset-sim flat-timing figures-l2re_part figures-l2re_top
+own-checks: scan-shift-l2re_part scan-shift-l2re_top reset-sim flat-timing figures-l2re_part figures-l2re_top \
+  spares-check-l2re_part-a0 spares-check-l2re_top-a0
 
 # Sign-off
 SIGNOFF_JOBS ?= $(THREADS)

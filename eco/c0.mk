@@ -208,12 +208,15 @@ endef
 $(eval $(call c0_figures_rule,l2re_part))
 $(eval $(call c0_figures_rule,l2re_top))
 
+$(eval $(call spare_check,l2re_part,c0,$(PART_C0_DIR)/final/l2re_part.odb,base,c0_check_env))
+$(eval $(call spare_check,l2re_top,c0,$(TOP_C0_DIR)/final/l2re_top.odb,base,c0_check_env))
+
 own-checks-c0: c0
 	@status=0; \
 	  $(MAKE) --no-print-directory -k scan-shift-l2re_part scan-shift-l2re_top reset-sim SIM_DIR=$(BUILD)/sim_c0 \
 	    PART_NETLIST=$(PART_C0_DIR)/final/l2re_part.v TOP_NETLIST=$(TOP_C0_DIR)/final/l2re_top.v || status=1; \
 	  $(MAKE) --no-print-directory -k flat-timing-c0 figures-c0-l2re_part figures-c0-l2re_top \
-	    c0-changes-l2re_part c0-changes-l2re_top || status=1; \
+	    c0-changes-l2re_part c0-changes-l2re_top spares-check-l2re_part-c0 spares-check-l2re_top-c0 || status=1; \
 	  exit $$status
 
 # Sign-off of C0, partition first, as for B0

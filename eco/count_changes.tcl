@@ -25,8 +25,12 @@ foreach lib [[ord::get_db] getLibs] {
 }
 
 # Read the standard cells of a DEF
-# Each component gives its master, its status with the place and its orientation.
-proc read_cells {path} {
+# Each component gives its master, its status with the place and its orientation. The spares and their ties
+# go to a list of their own: they are no base of the count, and no round may change them.
+source flow/$level.spares.tcl
+proc read_cells {path spares_name} {
+  upvar $spares_name spares
+  set spares {}
   set file [open $path]
   set text [read $file]
   close $file
@@ -41,13 +45,18 @@ proc read_cells {path} {
     set place ""
     regexp {\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)} $rest -> x y orient
     if {[info exists x]} { set place [list $x $y $orient] }
+    if {[string match $::spare_prefix* $name]} {
+      dict set spares $name [list $master $place]
+      unset -nocomplain x y orient
+      continue
+    }
     dict set cells $name [list $master $place]
     unset -nocomplain x y orient
   }
   return $cells
 }
-set start [read_cells $::env(ECO_START_DEF)]
-set final [read_cells $::env(ECO_FINAL_DEF)]
+set start [read_cells $::env(ECO_START_DEF) start_spares]
+set final [read_cells $::env(ECO_FINAL_DEF) final_spares]
 
 # Compare them
 set report_lines {}
@@ -106,6 +115,26 @@ puts $report [format "# %d instances changed, %.2f%% of the start's cells" $chan
 foreach line $report_lines { puts $report $line }
 close $report
 set failures 0
+
+# Check that the spares stand as they were
+set spare_changes 0
+dict for {name cell} $start_spares {
+  if {![dict exists $final_spares $name]} {
+    puts "FAIL spare $name was removed"
+    incr spare_changes
+  } elseif {[dict get $final_spares $name] ne $cell} {
+    puts "FAIL spare $name changed: $cell -> [dict get $final_spares $name]"
+    incr spare_changes
+  }
+}
+dict for {name cell} $final_spares {
+  if {![dict exists $start_spares $name]} {
+    puts "FAIL spare $name was added"
+    incr spare_changes
+  }
+}
+puts "changes: [dict size $start_spares] spares and ties left out of the count, $spare_changes of them changed"
+incr failures $spare_changes
 if {!$cells} {
   puts "FAIL no standard cells in $::env(ECO_START_DEF)"
   incr failures

@@ -140,12 +140,15 @@ figures-b0-l2re_top: $(TOP_B0_DIR)/final/l2re_top.odb
 	@$(call check_env,l2re_top,$<) $(pnr_run) scripts/layout_figures.tcl > $(TOP_B0_DIR)/logs/layout_figures.log 2>&1; \
 	  status=$$?; grep "^figures:\|^FAIL" $(TOP_B0_DIR)/logs/layout_figures.log; exit $$status
 
+$(eval $(call spare_check,l2re_part,b0,$(PART_B0_DIR)/final/l2re_part.odb,base))
+$(eval $(call spare_check,l2re_top,b0,$(TOP_B0_DIR)/final/l2re_top.odb,base))
+
 own-checks-b0: b0
 	@status=0; \
 	  $(MAKE) --no-print-directory -k scan-shift-l2re_part scan-shift-l2re_top reset-sim SIM_DIR=$(BUILD)/sim_b0 \
 	    PART_NETLIST=$(PART_B0_DIR)/final/l2re_part.v TOP_NETLIST=$(TOP_B0_DIR)/final/l2re_top.v || status=1; \
 	  $(MAKE) --no-print-directory -k flat-timing-b0 figures-b0-l2re_part figures-b0-l2re_top \
-	    b0-changes-l2re_part b0-changes-l2re_top || status=1; \
+	    b0-changes-l2re_part b0-changes-l2re_top spares-check-l2re_part-b0 spares-check-l2re_top-b0 || status=1; \
 	  exit $$status
 
 # Sign-off of B0

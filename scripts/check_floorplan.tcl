@@ -11,6 +11,7 @@ read_db $::env(CHECK_DB)
 # Apply an optional fault to the database in memory
 if {[info exists ::env(CHECK_EDIT)]} { source $::env(CHECK_EDIT) }
 source flow/$level.tcl
+source flow/$level.spares.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
@@ -270,7 +271,10 @@ for {set index 0} {$index < $chain_count} {incr index} {
   if {$clock eq "clk"} { lappend main_lengths $length }
   puts "  chain $index on $clock: $length flops"
 }
-set scan_flops [llength [lmap inst [$block getInsts] { expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]} }]]
+# Spare flops stay out of the chains
+set scan_flops [llength [lmap inst [$block getInsts] {
+  expr {[string match SDFH* [[$inst getMaster] getName]] && ![string match $spare_prefix* [$inst getName]] ? $inst : [continue]}
+}]]
 if {$seen != $scan_flops} { fail "chains hold $seen of $scan_flops scan flops" }
 if {[llength $main_lengths] && [tcl::mathfunc::max {*}$main_lengths] - [tcl::mathfunc::min {*}$main_lengths] > 1} { fail "main chains are unbalanced: $main_lengths" }
 

@@ -5,6 +5,7 @@ foreach name {CHECK_LEVEL CHECK_DB TECH_LEF LEF_FILES} {
   if {![info exists ::env($name)]} { error "layout_figures.tcl: $name is not set" }
 }
 set level $::env(CHECK_LEVEL)
+source flow/$level.spares.tcl
 read_lef $::env(TECH_LEF)
 foreach lef $::env(LEF_FILES) { read_lef $lef }
 read_db $::env(CHECK_DB)
@@ -31,6 +32,8 @@ set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set macro_area 0.0
 set cell_area 0.0
+set spare_area 0.0
+set spares 0
 set cells 0
 set slvt 0
 set partitions {}
@@ -46,6 +49,12 @@ foreach inst [$block getInsts] {
   if {[string match FILLER* $name] || [string match DECAP* $name]} continue
   set cell_area [expr {$cell_area + $area}]
   if {[string match TAPCELL* $name]} continue
+  # Spares and their ties count in the utilisation, not in the SLVT share of the working cells
+  if {[string match $spare_prefix* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spares
+    continue
+  }
   incr cells
   if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
 }
@@ -53,7 +62,9 @@ foreach inst [$block getInsts] {
 # Check utilisation of the partition
 # Standard cells count with taps and the clock tree, without fill and decap, over the core less the SRAMs.
 set utilisation [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+set without [expr {100.0 * ($cell_area - $spare_area) / ($core_area - $macro_area)}]
 puts [format "figures: cells %.1f um2, core %.1f um2, macros %.1f um2, utilisation %.1f%%" $cell_area $core_area $macro_area $utilisation]
+puts [format "figures: %d spares and ties, %.1f um2, utilisation %.1f%% without them" $spares $spare_area $without]
 if {$level eq "l2re_part" && abs($utilisation - $utilisation_target) > $utilisation_band} {
   fail [format "utilisation %.1f%% is not within %.0f points of %.0f%%" $utilisation $utilisation_band $utilisation_target]
 }

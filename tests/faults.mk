@@ -95,6 +95,13 @@ fault_message_figures_channel_wide := FAIL channel between u_part1 and u_part2 i
 fault-figures_channel_wide: $(TOP_FINAL_DB)
 	$(call fault_run,figures_channel_wide,$(call figures_run,l2re_top,$(TOP_FINAL_DB),partition_shifted_east))
 
+# Spare cells
+FAULT_CASES += spare_input_open
+fault_message_spare_input_open := FAIL spare_g00_nand2_0/A is open
+fault-spare_input_open: $(PART_FINAL_DB)
+	$(call fault_run,spare_input_open,$(call check_env,l2re_part,$(PART_FINAL_DB)) CHECK_EDIT=tests/cases/spare_input_open.tcl \
+	  SPARE_LIST=$(FAULT_DIR)/spare_input_open.tsv $(pnr_run) scripts/check_spares.tcl)
+
 # Flat timing
 flat_fault_run = $(call flat_env,func,slow) FLAT_SDC=tests/cases/$(1).sdc FLAT_REPORTS=$(FAULT_DIR)/$(1) \
   $(pnr_run) scripts/flat_timing.tcl

@@ -22,13 +22,14 @@ styles = {
     "top logic": (0x3b7dd8, 0x3b7dd8, 3),
     "SRAMs": (0xd62f2f, 0x7a1010, 3),
     "top M7 straps": (0x1e8c3a, 0x1e8c3a, 1),
+    "spare groups": (0x000000, 0x000000, 1),
     "labels": (0x000000, 0x000000, 1),
 }
 picture = pya.Layout()
 picture.dbu = layout.dbu
 cell = picture.create_cell("overview")
 shapes = [cell.shapes(picture.layer(number + 1, 0)) for number in range(len(styles))]
-die, partitions, logic, srams, straps, labels = shapes
+die, partitions, logic, srams, straps, spare_marks, labels = shapes
 
 # Sort the top's instances into partitions, SRAMs and logic
 die.insert(top.bbox())
@@ -56,6 +57,40 @@ for box in wires:
     if min(box.width(), box.height()) == strap_width:
         straps.insert(box)
 print(f"overview: {partitions.size()} partitions, {srams.size()} SRAMs, {logic.size()} logic cells, {straps.size()} strap shapes")
+
+
+# Mark each spare group, the partitions' in every partition
+# A group is marked by a square of 4 um round the mean of its cells' corners, so that it shows at this scale.
+def spare_groups(path):
+    corners = {}
+    for line in open(path):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) < 6:
+            raise RuntimeError(f"overview.py: cannot parse '{line.strip()}' in {path}")
+        corners.setdefault(fields[2], []).append((float(fields[3]), float(fields[4])))
+    if not corners:
+        raise RuntimeError(f"overview.py: no spare groups in {path}")
+    half = int(2.0 / layout.dbu)
+    boxes = []
+    for points in corners.values():
+        x = sum(point[0] for point in points) / len(points) + 0.5
+        y = sum(point[1] for point in points) / len(points) + 0.5
+        centre = pya.Point(int(x / layout.dbu), int(y / layout.dbu))
+        boxes.append(pya.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+    return boxes
+
+
+top_groups = spare_groups(spares_top)
+for box in top_groups:
+    spare_marks.insert(box)
+part_groups = spare_groups(spares_part)
+for instance in top.each_inst():
+    if instance.cell.name == partition:
+        for box in part_groups:
+            spare_marks.insert(box.transformed(instance.cplx_trans))
+print(f"overview: {len(top_groups)} spare groups of the top, {len(part_groups)} in each partition")
 
 # Legend below the die
 # Labels are drawn at a fixed pixel size, so their spacing suits a picture about 600 pixels wide.
