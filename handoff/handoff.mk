@@ -138,6 +138,16 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach round,$(C0_ROUNDS_$(level)),$(eval $(call handoff_c0_round_rules,$(level),$(round)))))
 HANDOFF_FILES_C0 += $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/C0/eco/$(level)_all_rounds.txt $(HANDOFF_DIR)/C0/eco/$(level)_profile.txt)
 
+# Spare cells of each level, as the spare check lists them: instance, cell, group, place, orientation, pins
+define handoff_spare_rules
+$(HANDOFF_DIR)/$(1)/spares/$(2)_spares.tsv: spares-check-$(2)-$(3)
+	@mkdir -p $$(@D)
+	@cp $(call spare_list,$(2),$(3)) $$@
+HANDOFF_FILES_$(1) += $(HANDOFF_DIR)/$(1)/spares/$(2)_spares.tsv
+endef
+$(foreach revision,A0 B0 C0,$(foreach level,$(HANDOFF_LEVELS),\
+  $(eval $(call handoff_spare_rules,$(revision),$(level),$(shell echo $(revision) | tr A-Z a-z)))))
+
 # Manifest
 # It names the commit and the sign-off report that judged each level's database, and fails where no report
 # judged the database handed off.

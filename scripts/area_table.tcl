@@ -20,17 +20,17 @@ puts "area: $final_db"
 # Units and kinds, in table order
 set units {
   store_input coalescing_buffer victim_buffer first_pass summary_update set_vector walker
-  record_fifo sram_arbiter registers ring_node reset_sync glue physical
+  record_fifo sram_arbiter registers ring_node reset_sync glue spare physical
 }
 set kinds {
   register lockup clock_gate logic clock_tree
   repair_global_place repair_detail_place repair_clock_tree repair_global_route
-  port_buffer hold_scan hold_function tap
+  port_buffer hold_scan hold_function spare tap
 }
 set kind_titles {
   register regs lockup lock-up clock_gate ICG logic logic clock_tree tree
   repair_global_place "rep gpl" repair_detail_place "rep dpl" repair_clock_tree "rep cts"
-  repair_global_route "rep grt" port_buffer ports hold_scan "hold scan" hold_function "hold func" tap taps
+  repair_global_route "rep grt" port_buffer ports hold_scan "hold scan" hold_function "hold func" spare spares tap taps
 }
 
 # Name the unit of each hierarchy, partition-level register and port
@@ -152,7 +152,13 @@ foreach inst [$block getInsts] {
   set class_of($name) $class
   set area_of($name) $cell_area
   set origin_of($name) $origin
-  set unit_of($name) [expr {$class eq "tap" ? "physical" : [name_unit $name]}]
+  if {$class eq "tap"} {
+    set unit_of($name) physical
+  } elseif {[string match spare_* $name]} {
+    set unit_of($name) spare
+  } else {
+    set unit_of($name) [name_unit $name]
+  }
   lappend cells $name
 }
 puts [format "area: %d cells, %.1f um2 with taps, fill excluded" [llength $cells] $total_area]
@@ -340,6 +346,8 @@ foreach name $cells {
   set origin $origin_of($name)
   if {$class eq "tap"} {
     set kind tap
+  } elseif {$unit_of($name) eq "spare"} {
+    set kind spare
   } elseif {$class eq "gate"} {
     set kind clock_gate
   } elseif {$class eq "flop"} {

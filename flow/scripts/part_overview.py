@@ -22,6 +22,7 @@ units_style = [
     ("registers", 0x17becf, ["registers"]),
     ("ring node", 0x1f3b73, ["ring_node"]),
     ("glue/other", 0xbdbdbd, ["other", "glue", "glue_other", "reset_sync"]),
+    ("spare cells", 0x000000, ["spare", "spare_cells"]),
 ]
 unit_index = {alias: number for number, (_, _, aliases) in enumerate(units_style) for alias in aliases}
 
