@@ -107,21 +107,22 @@ $$($(1)_DIR)/5_scan_stitch.odb: $(call stamp,$$($(1)_DIR)/4_global_place.odb flo
 $$($(1)_DIR)/6_detail_place.odb: $(call stamp,$$($(1)_DIR)/5_scan_stitch.odb flow/scripts/detail_place.tcl flow/$(1).tcl flow/sdc/$(1).sdc $(STAGE_COMMON))
 	$(call run_stage,$(1),6_detail_place,flow/scripts/detail_place.tcl,FLOW_INPUT=$$($(1)_DIR)/5_scan_stitch.odb)
 
-# Spare cells
-$$($(1)_DIR)/6_spares.odb: $(call stamp,$$($(1)_DIR)/6_detail_place.odb flow/scripts/spares.tcl flow/scripts/spare_sites.py flow/$(1).tcl flow/$(1).spares.tcl $(STAGE_COMMON))
-	$(call run_stage,$(1),6_spares,flow/scripts/spares.tcl,FLOW_INPUT=$$($(1)_DIR)/6_detail_place.odb)
 
 # Clock tree
-$$($(1)_DIR)/7_clock_tree.odb: $(call stamp,$$($(1)_DIR)/6_spares.odb flow/scripts/clock_tree.tcl flow/scripts/scan_order.tcl flow/$(1).tcl flow/sdc/$(1).sdc $(STAGE_COMMON))
-	$(call run_stage,$(1),7_clock_tree,flow/scripts/clock_tree.tcl,FLOW_INPUT=$$($(1)_DIR)/6_spares.odb FAST_LIB_FILES="$(FAST_LIBS_$(1))")
+$$($(1)_DIR)/7_clock_tree.odb: $(call stamp,$$($(1)_DIR)/6_detail_place.odb flow/scripts/clock_tree.tcl flow/scripts/scan_order.tcl flow/$(1).tcl flow/sdc/$(1).sdc $(STAGE_COMMON))
+	$(call run_stage,$(1),7_clock_tree,flow/scripts/clock_tree.tcl,FLOW_INPUT=$$($(1)_DIR)/6_detail_place.odb FAST_LIB_FILES="$(FAST_LIBS_$(1))")
 
 # Global route
 $$($(1)_DIR)/8_global_route.odb: $(call stamp,$$($(1)_DIR)/7_clock_tree.odb flow/scripts/global_route.tcl flow/$(1).tcl flow/sdc/$(1).sdc $(STAGE_COMMON))
 	$(call run_stage,$(1),8_global_route,flow/scripts/global_route.tcl,FLOW_INPUT=$$($(1)_DIR)/7_clock_tree.odb $(call tree_env,$(1)))
 
+# Spare cells
+$$($(1)_DIR)/8_spares.odb: $(call stamp,$$($(1)_DIR)/8_global_route.odb flow/scripts/spares.tcl flow/scripts/spare_sites.py flow/$(1).tcl flow/$(1).spares.tcl flow/sdc/$(1).sdc $(STAGE_COMMON))
+	$(call run_stage,$(1),8_spares,flow/scripts/spares.tcl,FLOW_INPUT=$$($(1)_DIR)/8_global_route.odb $(call tree_env,$(1)))
+
 # Detailed route
-$$($(1)_DIR)/9_detail_route.odb: $(call stamp,$$($(1)_DIR)/8_global_route.odb flow/scripts/detail_route.tcl flow/$(1).tcl $(STAGE_COMMON))
-	$(call run_stage,$(1),9_detail_route,flow/scripts/detail_route.tcl,FLOW_INPUT=$$($(1)_DIR)/8_global_route.odb $(call tree_env,$(1)))
+$$($(1)_DIR)/9_detail_route.odb: $(call stamp,$$($(1)_DIR)/8_spares.odb flow/scripts/detail_route.tcl flow/$(1).tcl $(STAGE_COMMON))
+	$(call run_stage,$(1),9_detail_route,flow/scripts/detail_route.tcl,FLOW_INPUT=$$($(1)_DIR)/8_spares.odb $(call tree_env,$(1)))
 
 # Fill, final database and extraction
 $$($(1)_DIR)/final/$(1).def $$($(1)_DIR)/final/$(1).odb $$($(1)_DIR)/final/$(1).spef $$($(1)_DIR)/final/$(1).v &: $(call stamp,$$($(1)_DIR)/9_detail_route.odb flow/scripts/final.tcl flow/$(1).tcl flow/sdc/$(1).sdc $(STAGE_COMMON))
@@ -146,7 +147,7 @@ $$($(1)_DIR)/final/$(1).png: $$($(1)_DIR)/final/$(1).gds flow/scripts/picture.py
 synth-$(1): $$($(1)_DIR)/synth.v
 floorplan-$(1): $$($(1)_DIR)/2_pdn.odb
 global-$(1): $$($(1)_DIR)/5_scan_stitch.odb
-spares-$(1): $$($(1)_DIR)/6_spares.odb
+spares-$(1): $$($(1)_DIR)/8_spares.odb
 place-$(1): $$($(1)_DIR)/6_detail_place.odb
 cts-$(1): $$($(1)_DIR)/7_clock_tree.odb
 grt-$(1): $$($(1)_DIR)/8_global_route.odb
@@ -357,15 +358,17 @@ SPARE_DIR := $(BUILD)/spares
 spare_list = $(SPARE_DIR)/$(1)_$(2).tsv
 define spare_check
 .PHONY: spares-check-$(1)-$(2)
-spares-check-$(1)-$(2): $(3) $(if $(4),spares-check-$(1)-a0)
+spares-check-$(1)-$(2): $(3) $(if $(4),spares-check-$(1)-a0) $(6)
 	@echo "== $(1) $(2) spare cells"
 	@mkdir -p $(SPARE_DIR)
 	@$$(call $(or $(5),check_env),$(1),$(3)) SPARE_LIST=$(call spare_list,$(1),$(2)) $(if $(4),SPARE_BASE=$(call spare_list,$(1),a0)) \
+	  $(if $(6),SPARE_LIBS="$(6)") \
 	  $$(pnr_run) scripts/check_spares.tcl > $(SPARE_DIR)/$(1)_$(2).log 2>&1; status=$$$$?; \
 	  grep "^spares:\|^FAIL\|^  \|^Error" $(SPARE_DIR)/$(1)_$(2).log | head -40; exit $$$$status
 endef
-$(eval $(call spare_check,l2re_part,a0,$(PART_DIR)/final/l2re_part.odb,))
-$(eval $(call spare_check,l2re_top,a0,$(BUILD)/l2re_top/final/l2re_top.odb,))
+# A0's check sums the spares' leakage too; those of B0 and C0 are the same cells.
+$(eval $(call spare_check,l2re_part,a0,$(PART_DIR)/final/l2re_part.odb,,,$(TYP_LIBS)))
+$(eval $(call spare_check,l2re_top,a0,$(BUILD)/l2re_top/final/l2re_top.odb,,,$(TYP_LIBS) $(PART_TYPICAL_LIB)))
 
 .PHONY: own-checks
 own-checks: scan-shift-l2re_part scan-shift-l2re_top reset-sim flat-timing figures-l2re_part figures-l2re_top \

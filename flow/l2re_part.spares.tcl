@@ -35,7 +35,7 @@ set spare_high_pins {SETN RESETN}
 # reach the placer aims at from the group's place, less for the group's extent and for legalisation. The risk
 # units' cells get a group within the risk reach.
 set spare_reach 20.0
-set spare_place_reach 16.0
+set spare_place_reach 16.5
 set spare_risk_reach 15.0
 set spare_risk_units {u_buffer u_victim u_walker walk_ u_record_fifo u_store_input}
 # Least distance of a group's place from an SRAM's halo, a channel or the core's edge

@@ -9,6 +9,10 @@ source flow/$level.spares.tcl
 source flow/$level.tcl
 read_lef $::env(TECH_LEF)
 foreach lef $::env(LEF_FILES) { read_lef $lef }
+# Typical Liberty, for the spares' leakage
+if {[info exists ::env(SPARE_LIBS)]} {
+  foreach lib $::env(SPARE_LIBS) { read_liberty $lib }
+}
 read_db $::env(CHECK_DB)
 # Apply an optional fault to the database in memory
 if {[info exists ::env(CHECK_EDIT)]} { source $::env(CHECK_EDIT) }
@@ -216,6 +220,22 @@ foreach inst $functional {
 puts [format "spares: a complete group within %.2f um of every functional cell (at most %.1f), the farthest %s" \
   $worst $spare_reach $worst_cell]
 if {$beyond} { fail "$beyond functional cells have no complete group within $spare_reach um" }
+
+# Sum the spares' leakage at the typical corner
+# Their inputs are tied, so each cell leaks in one state, as its Liberty gives it.
+if {[info exists ::env(SPARE_LIBS)]} {
+  with_output_to_variable text { report_power -instances [get_cells $spare_prefix*] -digits 10 }
+  set leakage 0.0
+  set counted 0
+  foreach line [split $text \n] {
+    if {[llength $line] == 5 && [string match $spare_prefix* [lindex $line 4]]} {
+      set leakage [expr {$leakage + [lindex $line 2]}]
+      incr counted
+    }
+  }
+  if {$counted != $spare_total + $tie_total} { fail "leakage read for $counted of [expr {$spare_total + $tie_total}] spares and ties" }
+  puts [format "spares: leakage %.4f uW at the typical corner, %d cells" [expr {$leakage * 1e6}] $counted]
+}
 
 # Write the list of spares
 # One line a cell: instance, cell, group, lower-left corner in um, orientation and each input's net, so that

@@ -2,6 +2,7 @@
 
 source flow/scripts/setup.tcl
 source flow/$level.spares.tcl
+set reports $::env(FLOW_REPORTS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {$value / double($::dbu)} }
@@ -14,9 +15,9 @@ foreach name {spare_prefix spare_kinds spare_tie_low spare_tie_high spare_high_p
 }
 
 # Functional cells, and which of them belong to a risk unit
-# The groups go in once detailed placement has placed the port buffers and the repair's buffers, which lie
-# where global placement had no cells. A cell belongs to a unit where its name starts with the unit's
-# instance, as the registers' names do.
+# The groups go in once global routing's repair has placed its last buffers, some of which lie along long
+# nets where no cell stood before. A cell belongs to a unit where its name starts with the unit's instance,
+# as the registers' names do.
 set cells_file [open $work/cells.txt w]
 set functional 0
 set risky 0
@@ -80,6 +81,11 @@ foreach line [split [read $file] \n] {
   lappend sites [lrange $line 0 1]
 }
 close $file
+
+# Open the global routes for the nets that legalisation will move
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -start_incremental
 
 # Build the groups
 # A group is its spares in the order of spare_kinds with its tie cells among them, packed in rows of about
@@ -174,12 +180,15 @@ set_dont_touch [get_cells $spare_prefix*]
 set_dont_touch [get_nets $spare_prefix*]
 global_connect
 
-# Legalise the groups among the placed cells
+# Legalise the groups among the placed cells and route what moved
 detailed_placement
 check_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_timing_figures $reports spares
 
 set tie_area [expr {$tie_count * [um [[find_master $spare_tie_low] getWidth]] * $row_height}]
 puts [format "spares: %d groups, %d spares and %d ties, %.1f um2 of spares, %.2f%% of %d functional cells" \
   $group_index $spare_count $tie_count $spare_area [expr {100.0 * ($spare_count + $tie_count) / $functional}] $functional]
 
-save_stage 6_spares
+save_stage 8_spares
