@@ -910,6 +910,10 @@ then copy or write each file.
        the C0 constraints, run e7
      - ``make c0-round-changes-LEVEL-N``, ``make c0-changes-LEVEL``,
        ``make profile-c0``
+   * - ``spares/l2re_top_spares.tsv``, ``spares/l2re_part_spares.tsv``
+     - the spare cells and their ties of each level: instance, cell, group,
+       lower-left corner in um, orientation and the net of each pin
+     - ``make spares-check-LEVEL-a0`` (``-b0``, ``-c0``)
    * - ``manifest.txt``
      - each file with its size and SHA-256, the commit, and the sign-off
        report that judged it
@@ -921,6 +925,24 @@ three SPEF files of a level carry the same RC. Slow is named for max RC and
 fast for min RC by convention only. The timing views leave out the input
 drivers, so your tool adds the driver of each input itself. The partition's
 files serve all four placements in the top.
+
+Spare cells
+-----------
+
+Each level carries groups of spare cells for a metal-only fix, named
+``spare_gNN_KIND_I`` with their ties ``spare_gNN_tielo_0`` and
+``spare_gNN_tiehi_0`` (specification, "Spare cells"). The lists in
+``spares/`` give every one of them with its place. The lists of A0, B0 and C0
+are equal, because no timing round may change a spare, and the spare check of
+``make own-checks-b0`` and ``make own-checks-c0`` compares them with A0's.
+
+A metal-only fix may use any spare and its group's ties: it cuts the spare's
+inputs from the tie net and connects them and the output to the fix's nets.
+A spare flop's clock pin must then go to the nearest leaf net of the clock
+tree, and that change of the tree must be listed in the fix's frozen check. A
+fix may not move, resize or remove a spare or any other cell, since that needs
+new base layers. Each partition placement carries its own copy of the
+partition's spares, so a fix inside ``l2re_part`` applies to all four.
 
 Sign-off of each level took the SRAMs as their LEF pins in DRC and in the
 connectivity check. ASAP7 has no LVS deck, so the metal and vias of the GDS

@@ -1071,6 +1071,120 @@ its ``scan_out`` to 0 and leaves ``scan_in`` unread until the flow stitches it.
 ``scan_en`` drives only the clock gates' test enable in the RTL, and the flow
 gives it a buffer tree.
 
+Spare cells
+===========
+
+Both levels carry groups of spare cells in their base layers, so that a
+functional fix after masks can be made in metal only. The spares are placed
+once, in A0, and B0 and C0 inherit them unchanged.
+
+Kinds
+-----
+
+A group holds, for each function that a fix of this design's logic needs, the
+cell that the level's own netlist uses most for it, in RVT. The kit has no mux
+cell, so a 2:1 mux is built from the AO22 and one of the group's inverters on
+the select, as synthesis builds the design's own muxes from AO and OAI cells.
+
+=========  =====================  =========  =====  ==================================================
+kind       cell                   partition  top    why it is there
+=========  =====================  =========  =====  ==================================================
+``inv``    ``INVx2``              2          2      polarity fixes, the mux select, XNOR from XOR
+``buf``    ``BUFx2``              1          1      delay or drive on a rerouted net
+``nand2``  ``NAND2xp5``           2          1      any two-input function with the inverters
+``nor2``   ``NOR2xp33``           1          1      the same, for an OR of enables
+``aoi21``  ``AOI21xp5``           1          1      a gated term added to an enable or a select
+``oai21``  ``OAI21xp5``           1          1      the same, inverted
+``aoi22``  ``AOI22xp5``           1          1      a two-way select or a masked compare bit
+``oai22``  ``OAI22xp5``           1          1      the level's most used cell (its muxes)
+``xor2``   ``XOR2xp5``            1          1      a compare bit or a parity
+``xnor2``  ``XNOR2xp5``           1          0      the compare cell of the buffer's page match
+``mux2``   ``AO22x1``             1          1      a 2:1 mux
+``sdff``   ``SDFHx1``             2          1      a new register bit, the level's scan flop
+``rdff``   ``DFFASRHQNx1``        1          1      a bit behind a reset, the level's reset flop kind
+``tielo``  ``TIELOx1``            1          1      holds every input of the group low
+``tiehi``  ``TIEHIx1``            1          1      holds the flop's active-low set and reset high
+=========  =====================  =========  =====  ==================================================
+
+Every cell is the ``_ASAP7_75t_R`` variant. A partition group holds 16 spares
+and 2 ties, a top group 13 spares and 2 ties. The top's group is smaller,
+because its cells lie in a strip 46 um high and 300 um long and in a row band
+under the partitions, which need many groups to be reached.
+
+Number and reach
+----------------
+
+A complete group must lie within 20 um of every functional standard cell of
+the partition and within 30 um at the top. The distance runs, Manhattan, from
+the cell's centre to the far corner of the group's bounding box, so the whole
+group is within it. Functional cells are all standard cells but the spares,
+their ties, taps and fill. The share of spares and ties should be about 1 to
+2% of the functional cells.
+
+The groups are placed in a stage of their own after global routing and its
+repair, before detailed routing, so that every functional cell stands. The
+repair at global routing buffers long nets where no cell stood before (at the
+top along the north edge and at the west end of the channel), so groups placed
+earlier missed the reach there. ``flow/scripts/spare_sites.py`` reads the
+functional cells and the SRAMs, partitions, halos and channels by query, and
+covers every cell within a placing reach (16.5 um in the partition, 26 um at
+the top), which leaves room for the group's own extent of about 3 x 2 um and
+for legalisation. The groups are then legalised among the placed cells, and
+the nets of the cells that legalisation moved are routed again globally. The cells of the units that the design
+review and the run records mark as risks get a group within a tighter reach
+(15 um and 22 um): in the partition the coalescing buffer with its compares,
+the victim buffer and fold, the walker, the record FIFO and the store input,
+and at the top the merge, the sequencer and the writeback issue. No group
+stands on an SRAM or a partition, in a halo or in a channel, which at the top
+are the gaps between the partitions and the channel above their row.
+
+At release 1.3 the partition holds 37 groups (666 cells, 1.9% of its functional
+cells) and the top 27 groups (405 cells, 2.3%). The top exceeds 2%, because
+its reach of 30 um over the strip and the row band needs that many groups
+however few cells they cover. Utilisation counts the spares, and the
+partition stays within its band with them.
+
+Connection
+----------
+
+* Every input of a spare is tied to the ``TIELOx1`` of its group, except the
+  set and reset of the reset flop, which are tied to the group's ``TIEHIx1``.
+  Every output is open.
+* The spares are placed after scan stitching and their scan inputs are tied,
+  so no spare is in a scan chain, and the tree's reordering of the chains
+  follows the chains' own links.
+* The clock pins of the spare flops are tied low, so the flops are not on the
+  clock tree and add no load or skew to it. A ``dont_touch`` flop on the tree
+  would also stop the tree builder.
+* The spares, their ties and the tie nets are ``dont_touch``, so timing
+  repair, hold repair and the B0 and C0 rounds leave them alone, and fill
+  goes around them.
+* The 4% rule of B0 and C0 is counted against the functional cells, without
+  the spares and their ties, and no round may resize, move, connect or remove a
+  spare.
+
+Names
+-----
+
+Every spare, tie and tie net starts with ``spare_``, then its group and kind:
+``spare_g07_nand2_1`` is the second NAND2 of group 7, ``spare_g07_tielo_0``
+and ``spare_g07_tiehi_0`` are its ties, and ``spare_g07_lo_0`` and
+``spare_g07_hi_0`` their nets.
+
+Using a spare
+-------------
+
+A metal-only fix disconnects the spare's inputs from the tie net, connects
+them and the output to the fix's nets, and routes the changed nets in metal
+only. A spare gate needs nothing more.
+
+A spare flop also needs a clock. You cut its clock pin from the tie and
+connect it to the nearest leaf net of the clock tree, whose buffer then
+drives one more sink (about 0.6 fF). Its ``SE`` and ``SI`` can stay tied, which
+leaves the flop out of scan, or join a chain by metal. The fix's frozen check
+must then list that leaf net and the flop as a change of the clock tree, and
+the fix is judged again for skew and slew at the port registers.
+
 RTL freeze
 ==========
 
@@ -1097,8 +1211,8 @@ These items are frozen: the function and the RTL, the floorplan and the
 outlines, the pins, the macros and their placement, the power grid and the
 clock tree. An ECO round may resize, add or move standard cells on data paths.
 At most 4% of a level's standard cells may change, counted over the same cells
-as utilisation, with every resized, added, moved or removed instance counted
-once over all rounds. Every other target still holds, SLVT included. Each round
+as utilisation less the spare cells and their ties, with every resized, added,
+moved or removed instance counted once over all rounds. Every other target still holds, SLVT included. Each round
 is proved equivalent to the RTL, signed off again with its own configuration
 and a table of the frozen items, and its count of changed instances is
 recorded.
