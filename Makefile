@@ -172,7 +172,7 @@ TOP_OVERVIEW := $(BUILD)/l2re_top/final/l2re_top_overview.png
 $(TOP_OVERVIEW): $(OVERVIEW_GDS) flow/scripts/overview.py spares-check-l2re_part-a0 spares-check-l2re_top-a0
 	@$(KLAYOUT) -zz -r flow/scripts/overview.py -rd gds=$< -rd macros="$(MACRO_LEFS)" -rd partition=l2re_part \
 	  -rd spares_top=$(call spare_list,l2re_top,a0) -rd spares_part=$(call spare_list,l2re_part,a0) \
-	  -rd strap_layer=70 -rd out=$@ -rd width=600 -rd height=420 > $(BUILD)/l2re_top/logs/14_overview.log 2>&1 || \
+	  -rd strap_layer=70 -rd out=$@ -rd width=600 -rd height=440 > $(BUILD)/l2re_top/logs/14_overview.log 2>&1 || \
 	  { tail -5 $(BUILD)/l2re_top/logs/14_overview.log; exit 1; }
 	@grep -h "^overview" $(BUILD)/l2re_top/logs/14_overview.log
 .PHONY: overview-l2re_top

@@ -97,12 +97,16 @@ print(f"overview: {len(top_groups)} spare groups of the top, {len(part_groups)} 
 bounds = top.bbox()
 swatch = bounds.height() // 25
 corner = pya.Point(bounds.left, bounds.bottom - 2 * swatch)
+# An entry that would pass the die's east edge starts a second row.
 for number, label in enumerate(list(styles)[1:-1], 1):
+    step = swatch * (3 + len(label) // 2)
+    if corner.x + step > bounds.right:
+        corner = pya.Point(bounds.left, corner.y - 2 * swatch)
     shapes[number].insert(pya.Box(corner, corner + pya.Vector(swatch, swatch)))
     text = pya.Text(label, pya.Trans(corner + pya.Vector(swatch * 3 // 2, swatch // 2)))
     text.valign = pya.Text.VAlignCenter
     labels.insert(text)
-    corner += pya.Vector(swatch * (3 + len(label) // 2), 0)
+    corner += pya.Vector(step, 0)
 
 # Render with flat colours
 view = pya.LayoutView()
@@ -116,7 +120,7 @@ for number, (fill, frame, frame_width) in enumerate(styles.values()):
     properties.dither_pattern = 0
     properties.width = frame_width
     view.insert_layer(view.end_layers(), properties)
-view.zoom_box(pya.Box(bounds.left, bounds.bottom - 3 * swatch, bounds.right, bounds.top).to_dtype(picture.dbu).enlarged(2, 2))
+view.zoom_box(pya.Box(bounds.left, corner.y - swatch, bounds.right, bounds.top).to_dtype(picture.dbu).enlarged(2, 2))
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "true")
