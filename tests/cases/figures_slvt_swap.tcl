@@ -5,9 +5,11 @@ set rvt_lef [lsearch -inline $::env(LEF_FILES) *_28_R_1x_*]
 read_lef [string map {_28_R_ _28_SL_} $rvt_lef]
 
 # Swap every third logic cell, about 33% of them, to its SLVT twin
+# The spare cells are dont_touch and stay as they are.
 set index 0
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} continue
   set name [[$inst getMaster] getName]
   if {![regexp {^(.*)_ASAP7_75t_[RL]$} $name -> base] || [string match TAPCELL* $base] || [string match FILLER* $base] || [string match DECAP* $base]} continue
   if {[incr index] % 3} continue
