@@ -1098,7 +1098,7 @@ kind       cell                   partition  top    why it is there
 ``aoi22``  ``AOI22xp5``           1          1      a two-way select or a masked compare bit
 ``oai22``  ``OAI22xp5``           1          1      the level's most used cell (its muxes)
 ``xor2``   ``XOR2xp5``            1          1      a compare bit or a parity
-``xnor2``  ``XNOR2xp5``           1          0      the compare cell of the buffer's page match
+``xnor2``  ``XNOR2xp5``           1          0      a compare bit, the partition's most used XOR kind
 ``mux2``   ``AO22x1``             1          1      a 2:1 mux
 ``sdff``   ``SDFHx1``             2          1      a new register bit, the level's scan flop
 ``rdff``   ``DFFASRHQNx1``        1          1      a bit behind a reset, the level's reset flop kind
@@ -1138,11 +1138,12 @@ and at the top the merge, the sequencer and the writeback issue. No group
 stands on an SRAM or a partition, in a halo or in a channel, which at the top
 are the gaps between the partitions and the channel above their row.
 
-At release 1.3 the partition holds 37 groups (666 cells, 1.9% of its functional
-cells) and the top 27 groups (405 cells, 2.3%). The top exceeds 2%, because
-its reach of 30 um over the strip and the row band needs that many groups
-however few cells they cover. Utilisation counts the spares, and the
-partition stays within its band with them.
+At release 1.3 the partition holds 35 groups (630 cells, 1.81% of its 34,799
+functional cells) and the top 28 groups (420 cells, 2.42% of 17,331), run r4.
+The top exceeds 2%, because its reach of 30 um over the strip and the row band
+needs that many groups however few cells they cover. Utilisation counts the
+spares, and the partition stays within its band with them (55.6%, 54.6%
+without them).
 
 Connection
 ----------

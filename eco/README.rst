@@ -74,7 +74,10 @@ input drivers, as for A0.
 The count compares the components of the A0 and B0 final DEFs. A cell that is new, gone, of another
 master, or in another place or orientation counts once. The count fails when more than 4% of the A0
 level's standard cells changed, or when more than 28% of the B0 cells are SLVT, and it lists every change
-in ``reports/eco_changes.txt``.
+in ``reports/eco_changes.txt``. The spare cells and their ties (names starting with ``spare_``) are left
+out of the count's base and of the SLVT share, and the count fails on any of them that a round resized,
+moved, added or removed. The spare check (``make spares-check-LEVEL-b0``, ``-c0``) also compares every
+spare's pins and nets with A0's list, so a round that connected a spare fails there.
 
 Sign-off
 --------
