@@ -39,19 +39,21 @@ put in the group.
 * v3: only the store input and the buffer's page, valid, pending, allocation and pointer registers and
   clock gates (624 cells) in a full-width strip along the south edge, removed after global placement.
 
-=========================================  ==================  ==================  ==================  ==================
-figure                                     no guide            v1                  v2                  v3
-=========================================  ==================  ==================  ==================  ==================
-A0 placed WNS / TNS / hold (ps)            +93.4 / 0 / +18.8   +97.9 / 0 / +20.8   +104.8 / 0 / +20.9  +79.5 / 0 / +19.1
-A0 after first legalisation (ps)           -3.2                -123.2              -42.8               -54.0
-C0 placed WNS (ps) / TNS (ns) / ends       -39.1 / -20.1 / 851 -34.6 / -16.0 / 841 -27.7 / -10.0 / 832 -41.2 / -23.4 / 880
-C0 at global placement, WNS (ps)           -130.0              -282.2              -282.2              -218.1
-the path at C0, placed (ps)                +96.0               +122.1              +102.2              +109.1
-the path, start to end (um)                110.8               17.3                17.2                33.2
-global placement wire length (um)          210,075             330,243             330,243             228,382
-global route overflow                      0                   not run             93,966              0
-cell area after repair (um2)               4,229.0             4,326.7             4,356.7             4,283.6
-=========================================  ==================  ==================  ==================  ==================
+=================================  =================  =================  ==================  =================
+figure                             no guide           v1                 v2                  v3
+=================================  =================  =================  ==================  =================
+A0 placed WNS / TNS / hold (ps)    +93.4 / 0 / +18.8  +97.9 / 0 / +20.8  +104.8 / 0 / +20.9  +79.5 / 0 / +19.1
+A0 after first legalisation (ps)   -3.2               -123.2             -42.8               -54.0
+C0 placed WNS (ps)                 -39.1              -34.6              -27.7               -41.2
+C0 placed TNS (ns)                 -20.1              -16.0              -10.0               -23.4
+C0 failing endpoints               851                841                832                 880
+C0 at global placement, WNS (ps)   -130.0             -282.2             -282.2              -218.1
+the path at C0, placed (ps)        +96.0              +122.1             +102.2              +109.1
+the path, start to end (um)        110.8              17.3               17.2                33.2
+global placement wire length (um)  210,075            330,243            330,243             228,382
+global route overflow              0                  not run            93,966              0
+cell area after repair (um2)       4,229.0            4,326.7            4,356.7             4,283.6
+=================================  =================  =================  ==================  =================
 
 Result
 ------
