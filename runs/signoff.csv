@@ -5,38 +5,38 @@ l2re_part,bench_release_first_request_cycles,11
 l2re_part,bench_release_overhead_cycles,11
 l2re_part,bench_store_hit_rate_pct,100
 l2re_part,bench_store_new_page_rate_pct,50
-l2re_part,cell_area_um2,4457.24
+l2re_part,cell_area_um2,4536.84
 l2re_part,core_area_um2,10354.8
 l2re_part,die_area_um2,10835.5
 l2re_part,excepted_endpoints,326
 l2re_part,exceptions,11
-l2re_part,hold_slack_ns,0.01026
+l2re_part,hold_slack_ns,0.009914
 l2re_part,max_delays_ns,6.0416
 l2re_part,period_ns,1.0416
-l2re_part,power_mw,18.0315
-l2re_part,setup_slack_ns,0.055907
+l2re_part,power_mw,18.0311
+l2re_part,setup_slack_ns,0.053201
 l2re_part,synth_cells,27414
 l2re_part,timed_endpoints,21400
-l2re_part,wire_length_um,258975
+l2re_part,wire_length_um,259502
 l2re_part_b0,bench_duplicate_release_overhead_cycles,10
 l2re_part_b0,bench_flush_release_overhead_cycles,10
 l2re_part_b0,bench_release_first_request_cycles,11
 l2re_part_b0,bench_release_overhead_cycles,11
 l2re_part_b0,bench_store_hit_rate_pct,100
 l2re_part_b0,bench_store_new_page_rate_pct,50
-l2re_part_b0,cell_area_um2,4457.24
+l2re_part_b0,cell_area_um2,4536.84
 l2re_part_b0,core_area_um2,10354.8
 l2re_part_b0,die_area_um2,10835.5
 l2re_part_b0,excepted_endpoints,326
 l2re_part_b0,exceptions,11
-l2re_part_b0,hold_slack_ns,0.01026
+l2re_part_b0,hold_slack_ns,0.009914
 l2re_part_b0,max_delays_ns,6
 l2re_part_b0,period_ns,1
-l2re_part_b0,power_mw,18.44
-l2re_part_b0,setup_slack_ns,0.043427
+l2re_part_b0,power_mw,18.4395
+l2re_part_b0,setup_slack_ns,0.040721
 l2re_part_b0,synth_cells,27414
 l2re_part_b0,timed_endpoints,21400
-l2re_part_b0,wire_length_um,258975
+l2re_part_b0,wire_length_um,259502
 l2re_part_c0,bench_duplicate_release_overhead_cycles,10
 l2re_part_c0,bench_flush_release_overhead_cycles,10
 l2re_part_c0,bench_release_first_request_cycles,11
