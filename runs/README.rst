@@ -99,6 +99,10 @@ r3     l2re_part  B0 sign-off   +43.4     0         +10.3    0         0      4,
 r3     l2re_top   B0 sign-off   +80.0     0         +10.5    0         0      2,557     r3_release
 r3     l2re_part  C0 sign-off   +12.3     0         +8.7     0         0      4,456     r3_release
 r3     l2re_top   C0 sign-off   +14.9     0         +10.5    0         0      2,557     r3_release
+g12    l2re_part  placed        +93.4     0         +18.8    0         n/a    4,229     g12_placement_guide
+r4     l2re_part  sign-off      +53.2     0         +9.9     0         0      4,537     r4_release
+r4     l2re_part  B0 sign-off   +40.7     0         +9.9     0         0      4,537     r4_release
+r4     l2re_part  C0 sign-off   +11.9     0         +10.4    0         0      4,536     r4_release
 =====  =========  ============  ========  ========  =======  ========  =====  ========  ================
 
 Trial rows (C0 trial) give the round's estimate before routing, on extracted wires for unchanged nets and

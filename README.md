@@ -15,6 +15,60 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the integration notes in [doc/integration.rst](doc/integration.rst)
 and the design review in [doc/design_review.rst](doc/design_review.rst).
 
+## Release 1.3 (in progress)
+
+Release 1.3 rebuilds the three revisions on a base that carries spare cells at both levels, so that a
+functional fix after masks can be made in metal only. It is not signed off yet, and `release-1.2`
+remains the released state. From a clean clone of commit 440ac26 with an empty `build/`, `make signoff`
+laid A0 out again with the spares and made B0 and C0 again from the new base by `make b0` and `make c0`
+(run r4, [runs/r4_release.rst](runs/r4_release.rst)). At this commit:
+
+- `l2re_part` and `l2re_part_b0` give SIGNOFF PASS (r4).
+- `l2re_part_c0` gave SIGNOFF FAIL in r4: its constraint audit of func mode ran past the command's
+  60-minute time-out with six runs side by side, so `clocks`, `sdc`, `constrained` and `exceptions` failed
+  unrun (its timing passed: setup +11.9 ps, hold +10.4 ps). The C0 configurations now triple the time-outs
+  (`patience = 3`), and the partition is being judged again. The four items stand in `signoff/pending`.
+- The three tops were still being judged by r4 when this was committed, so their verdicts, the exit
+  status of `make signoff`, `make handoff`, the release runs and the tag are not here yet.
+- Every own check that r4 had run by then passed at A0, B0 and C0: scan shift, four-state reset, flat
+  timing, layout figures, spare cells and changed-cell counts, and all fault cases of the own checks.
+
+Figures of the new base (r4):
+
+- Spare cells (specification, "Spare cells"): the partition holds 35 groups of 16 spares and 2 ties
+  (630 cells, 1.81% of its 34,799 functional cells, 79.6 um2), the top 28 groups of 13 spares and 2 ties
+  (420 cells, 2.42% of its 17,331 functional cells, 48.2 um2). A complete group lies within 19.20 um of
+  every functional cell of the partition (limit 20 um) and within 27.43 um at the top (limit 30 um). The
+  groups are placed by script after global routing's repair, denser over the risk units, and none lies in
+  a channel or an SRAM's halo (own spare check).
+- Every spare input is tied in its group, every output is open, no spare is in a scan chain or on the
+  clock tree, and no B0 or C0 round changed a spare (own spare check at each revision; fault case
+  `spare_input_open`). The partition's final netlists of A0, B0 and C0, spares in place, passed the
+  sign-off's equivalence, and so did the tops' in the runs still going.
+- The partition's utilisation is 55.6% with the spares and 54.6% without them, within 56% +/- 2. The
+  spares and ties leak 0.066 uW in the partition and 0.041 uW at the top at the typical corner.
+- Partition sign-off: setup +53.2 / +40.7 / +11.9 ps and hold +9.9 / +9.9 / +10.4 ps at A0 / B0 / C0.
+- B0's round changes no instance. C0's rounds, ranked again on the new base, change 1,297 + 40 = 1,337
+  partition instances (3.84% of 34,799) and 240 at the top (1.38% of 17,331), counted without the spares.
+  SLVT share at C0: 3.6% of the partition's functional cells, 1.4% of the top's. Flat timing of C0 in func
+  mode gives setup +1.0 ps at the slow corner and hold +9.4 ps at the fast corner.
+- A layout stage that fails after writing its database no longer leaves it for make to take as up to
+  date (`.DELETE_ON_ERROR`, shown in r4).
+- A placement guide for the coalescing buffer and the store input beside the store pins shortened C0's
+  worst path on the layout but overflowed global routing (run g12), so the base is placed without one.
+
+Open at this commit, besides the sign-off above:
+
+- The top's spares are 2.42% of its cells, over the plan's 1 to 2%: its cells lie in a strip 46 um high
+  and 300 um long and in the row band under the partitions, and the reach of 30 um there takes 28 groups
+  however small they are. The top's group is smaller than the partition's for that reason.
+- The reach holds with 0.8 um to spare in the partition and 2.6 um at the top.
+- C0's partition keeps +1.0 ps of setup in the flow's own timing and in flat timing, and 54 instances
+  of the 4% remain.
+- Every item open at 1.2 stays open, except the failed-stage rule (above).
+
+The targets table below is still release 1.2's (r3).
+
 ## Release 1.2
 
 Release 1.2 is commit c1fac76 (tag `release-1.2`): revisions A0 and B0 as released in 1.1, and the
