@@ -103,6 +103,9 @@ g12    l2re_part  placed        +93.4     0         +18.8    0         n/a    4,
 r4     l2re_part  sign-off      +53.2     0         +9.9     0         0      4,537     r4_release
 r4     l2re_part  B0 sign-off   +40.7     0         +9.9     0         0      4,537     r4_release
 r4     l2re_part  C0 sign-off   +11.9     0         +10.4    0         0      4,536     r4_release
+r4     l2re_top   sign-off      +92.8     0         +11.5    0         0      2,602     r4_release
+r4     l2re_top   B0 sign-off   +72.0     0         +11.5    0         0      2,602     r4_release
+r4     l2re_top   C0 sign-off   +20.2     0         +11.5    0         0      2,602     r4_release
 =====  =========  ============  ========  ========  =======  ========  =====  ========  ================
 
 Trial rows (C0 trial) give the round's estimate before routing, on extracted wires for unchanged nets and

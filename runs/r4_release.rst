@@ -24,6 +24,12 @@ Sign-off inside ``make signoff``
 
    l2re_part: SIGNOFF PASS l2re_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    l2re_part_b0: SIGNOFF PASS l2re_part_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   l2re_top: SIGNOFF PASS l2re_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   l2re_top_b0: SIGNOFF PASS l2re_top_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+   l2re_top_c0: SIGNOFF FAIL l2re_top_c0 (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail l2re_part: build/signoff/l2re_part_c0/report.json says FAIL
+   make: *** [Makefile:390: signoff] Error 1
    l2re_part_c0: SIGNOFF FAIL l2re_part_c0 (not signed off): 25 passed; failed: clocks, sdc, constrained, exceptions; not applicable: antenna, rebuilt, levels, faults, record
    ERROR sdc          0 of 1 items passed, 5426 s
            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see .../l2re_part_c0/timing/func/SS/audit.log
@@ -32,8 +38,10 @@ The three partition runs took 45 to 90 minutes side by side. The C0 partition's 
 mode ran 62 minutes under that load (509 warnings STA-1010, no common period of ``clk`` and ``ring_clk``
 at 909.1 ps) and was stopped by the command, so its four constraint checks failed unrun; its timing
 passed (setup +11.9 ps, hold +10.4 ps). The partition of C0 was judged again with ``patience = 3``
-(``l2re_part_c0_r2``). The tops' verdicts, the rerun's and the make target's exit status are added below
-when the runs end.
+(``l2re_part_c0_r2``). The top of C0 failed only ``levels``, because it reads that partition
+report, and ``make signoff`` therefore failed (exit 2 of the shell, make's error 1). Every own check and
+fault case inside the target passed. The top of C0 is judged again with the rerun's partition report
+(``l2re_top_c0_r2``); the two reruns' verdicts are added here when they end.
 
 Spare cells
 -----------
@@ -75,7 +83,12 @@ figure                                         release 1.2 (r3)             rele
 =============================================  ===========================  ===========================
 partition setup A0 / B0 / C0 (ps)              +55.9 / +43.4 / +12.3        +53.2 / +40.7 / +11.9
 partition hold A0 / B0 / C0 (ps)               +10.3 / +10.3 / +8.7         +9.9 / +9.9 / +10.4
-partition IR drop A0 / B0 / C0                 0.32% / 0.32% / 0.34%        0.32% / 0.32% / 0.34%
+partition IR drop A0 / B0 / C0 (VDD)           0.31% / 0.32% / 0.33%        0.315% / 0.321% / 0.336%
+top setup A0 / B0 / C0 (ps)                    +100.8 / +80.0 / +14.9       +92.8 / +72.0 / +20.2
+top hold A0 / B0 / C0 (ps)                     +10.5 / +10.5 / +10.5        +11.5 / +11.5 / +11.5
+top IR drop A0 / B0 / C0 (VDD)                 0.78% / 0.79% / 0.84%        0.777% / 0.792% / 0.830%
+block power A0 / B0 / C0 (mW, TT)              89.12 / 91.20 / 96.40        89.11 / 91.19 / 96.40
+top's own leakage A0 / C0 (mW)                 0.264 / 0.265                0.263 / 0.265
 partition power A0 / B0 / C0 (mW, TT)          18.03 / 18.44 / 19.46        18.03 / 18.44 / 19.46
 partition leakage A0 / C0 (mW)                 0.277 / 0.297                0.277 / 0.297
 partition placed cells                         34,799                       34,799 + 630 spares and ties
@@ -89,8 +102,8 @@ flat func setup at SS, A0 / B0 / C0 (ps)       +70.4 / +28.8 / +2.7         +73.
 flat hold at FF, every revision (ps)           +8.0                         +9.4
 =============================================  ===========================  ===========================
 
-The IR column gives the worse rail, as the sign-off reports it. The top's sign-off figures are added
-with its verdicts.
+The drop of 1.3 is the reports' figure ``ir_drop_pct``, which matches the VDD column of 1.2's README
+table; 1.2's figures are those of that table.
 
 The partition's functional cells are the same 34,799 as at 1.2: the flow up to global routing is unchanged,
 so A0 places the same cells and the spare stage adds 630. The top's functional cells grew from 17,273 to

@@ -62,38 +62,38 @@ l2re_top,bench_release_first_request_cycles,11
 l2re_top,bench_release_overhead_cycles,11
 l2re_top,bench_store_hit_rate_pct,100
 l2re_top,bench_store_new_page_rate_pct,50
-l2re_top,cell_area_um2,2556.69
+l2re_top,cell_area_um2,2601.51
 l2re_top,core_area_um2,62419.7
 l2re_top,die_area_um2,63580.5
 l2re_top,excepted_endpoints,396
 l2re_top,exceptions,12
-l2re_top,hold_slack_ns,0.010459
+l2re_top,hold_slack_ns,0.01151
 l2re_top,max_delays_ns,10.8749
 l2re_top,period_ns,1.0416
-l2re_top,power_mw,89.1154
-l2re_top,setup_slack_ns,0.100813
+l2re_top,power_mw,89.1107
+l2re_top,setup_slack_ns,0.092801
 l2re_top,synth_cells,13338
 l2re_top,timed_endpoints,16892
-l2re_top,wire_length_um,176143
+l2re_top,wire_length_um,179656
 l2re_top_b0,bench_duplicate_release_overhead_cycles,10
 l2re_top_b0,bench_flush_release_overhead_cycles,10
 l2re_top_b0,bench_release_first_request_cycles,11
 l2re_top_b0,bench_release_overhead_cycles,11
 l2re_top_b0,bench_store_hit_rate_pct,100
 l2re_top_b0,bench_store_new_page_rate_pct,50
-l2re_top_b0,cell_area_um2,2556.69
+l2re_top_b0,cell_area_um2,2601.51
 l2re_top_b0,core_area_um2,62419.7
 l2re_top_b0,die_area_um2,63580.5
 l2re_top_b0,excepted_endpoints,396
 l2re_top_b0,exceptions,12
-l2re_top_b0,hold_slack_ns,0.010459
+l2re_top_b0,hold_slack_ns,0.01151
 l2re_top_b0,max_delays_ns,10.8
 l2re_top_b0,period_ns,1
-l2re_top_b0,power_mw,91.1974
-l2re_top_b0,setup_slack_ns,0.080013
+l2re_top_b0,power_mw,91.1926
+l2re_top_b0,setup_slack_ns,0.07198
 l2re_top_b0,synth_cells,13338
 l2re_top_b0,timed_endpoints,16892
-l2re_top_b0,wire_length_um,176143
+l2re_top_b0,wire_length_um,179656
 l2re_top_c0,bench_duplicate_release_overhead_cycles,10
 l2re_top_c0,bench_flush_release_overhead_cycles,10
 l2re_top_c0,bench_release_first_request_cycles,11

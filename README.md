@@ -28,10 +28,11 @@ laid A0 out again with the spares and made B0 and C0 again from the new base by 
   60-minute time-out with six runs side by side, so `clocks`, `sdc`, `constrained` and `exceptions` failed
   unrun (its timing passed: setup +11.9 ps, hold +10.4 ps). The C0 configurations now triple the time-outs
   (`patience = 3`), and the partition is being judged again. The four items stand in `signoff/pending`.
-- The three tops were still being judged by r4 when this was committed, so their verdicts, the exit
-  status of `make signoff`, `make handoff`, the release runs and the tag are not here yet.
-- Every own check that r4 had run by then passed at A0, B0 and C0: scan shift, four-state reset, flat
-  timing, layout figures, spare cells and changed-cell counts, and all fault cases of the own checks.
+- `l2re_top` and `l2re_top_b0` give SIGNOFF PASS (r4). `l2re_top_c0` failed only `levels`, because it
+  reads the C0 partition's failed report, and so `make signoff` failed. The top of C0 is being judged again
+  with the partition's new report. `make handoff`, the release runs and the tag wait for both reruns.
+- Every own check passed at A0, B0 and C0 in r4: scan shift, four-state reset, flat timing, layout
+  figures, spare cells and changed-cell counts, and all 21 + 2 fault cases of the own checks.
 
 Figures of the new base (r4):
 
@@ -44,10 +45,12 @@ Figures of the new base (r4):
 - Every spare input is tied in its group, every output is open, no spare is in a scan chain or on the
   clock tree, and no B0 or C0 round changed a spare (own spare check at each revision; fault case
   `spare_input_open`). The partition's final netlists of A0, B0 and C0, spares in place, passed the
-  sign-off's equivalence, and so did the tops' in the runs still going.
+  sign-off's equivalence, and so did the tops'.
 - The partition's utilisation is 55.6% with the spares and 54.6% without them, within 56% +/- 2. The
   spares and ties leak 0.066 uW in the partition and 0.041 uW at the top at the typical corner.
-- Partition sign-off: setup +53.2 / +40.7 / +11.9 ps and hold +9.9 / +9.9 / +10.4 ps at A0 / B0 / C0.
+- Sign-off timing at A0 / B0 / C0: partition setup +53.2 / +40.7 / +11.9 ps and hold +9.9 / +9.9 /
+  +10.4 ps; top setup +92.8 / +72.0 / +20.2 ps and hold +11.5 ps at each. Workload power at TT:
+  18.03 / 18.44 / 19.46 mW for the partition and 89.11 / 91.19 / 96.40 mW for the block, as at 1.2.
 - B0's round changes no instance. C0's rounds, ranked again on the new base, change 1,297 + 40 = 1,337
   partition instances (3.84% of 34,799) and 240 at the top (1.38% of 17,331), counted without the spares.
   SLVT share at C0: 3.6% of the partition's functional cells, 1.4% of the top's. Flat timing of C0 in func
