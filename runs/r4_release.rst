@@ -41,7 +41,20 @@ passed (setup +11.9 ps, hold +10.4 ps). The partition of C0 was judged again wit
 (``l2re_part_c0_r2``). The top of C0 failed only ``levels``, because it reads that partition
 report, and ``make signoff`` therefore failed (exit 2 of the shell, make's error 1). Every own check and
 fault case inside the target passed. The top of C0 is judged again with the rerun's partition report
-(``l2re_top_c0_r2``); the two reruns' verdicts are added here when they end.
+(``l2re_top_c0_r2``).
+
+Reruns of C0
+------------
+
+Both reruns were started from commit a98cec4 on the same build, the partition at 03:25 and the top at
+04:30. By 05:50 the top had passed every check again but ``levels``, which waits for the partition's new
+report, and the partition had passed its 25 other checks again but was still in the constraint audit of
+func mode, which it began at 04:08. Its audit table then held 12,625 rows, against 23,791 in A0's
+finished audit, and grew by under 700 rows in its last hour, so it would not end before the session did.
+Neither rerun has a verdict in this record. The audit passed at release 1.2 inside the 60-minute
+time-out. Why it is slower on the base with spares was not found. Since ``clk`` and ``ring_clk`` are
+asynchronous, a common period for them (or constraints that spare the timer the search) is the likely
+cure, and it is a change of the C0 constraints, so C0's rounds would be made again.
 
 Spare cells
 -----------
@@ -156,7 +169,10 @@ Not run or not judged
   ``constrained`` and ``exceptions`` failed unrun. Timing itself passed (setup +11.9 ps, hold +10.4 ps).
   Commit a98cec4 triples the command's time-outs for both C0 configurations and the partition was judged
   again alone (``l2re_part_c0_r2``); see the verdicts above for its result.
-* The release runs (``--release``) and ``make handoff`` of release 1.3: see the end of this record.
+* ``make handoff-A0 handoff-B0`` ran on r4's build at 440ac26 (A0 24 files, B0 26, each with its two
+  spare lists, manifests with verdict PASS for every file). The manifests say "with uncommitted
+  changes", because the recorded figures were still uncommitted in that clone. C0's hand-off, the release
+  runs (``--release``) and the tag ``release-1.3`` were not made, since C0 has no passing verdict.
 * No metal-only fix was made with the spares here; their use is described in the specification and is
   the next job's.
 * The two fault cases that missed: ``scan_link_open.sed`` tied the top's first scan input, which is now

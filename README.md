@@ -27,10 +27,15 @@ laid A0 out again with the spares and made B0 and C0 again from the new base by 
 - `l2re_part_c0` gave SIGNOFF FAIL in r4: its constraint audit of func mode ran past the command's
   60-minute time-out with six runs side by side, so `clocks`, `sdc`, `constrained` and `exceptions` failed
   unrun (its timing passed: setup +11.9 ps, hold +10.4 ps). The C0 configurations now triple the time-outs
-  (`patience = 3`), and the partition is being judged again. The four items stand in `signoff/pending`.
+  (`patience = 3`). The four items stand in `signoff/pending`.
 - `l2re_top` and `l2re_top_b0` give SIGNOFF PASS (r4). `l2re_top_c0` failed only `levels`, because it
-  reads the C0 partition's failed report, and so `make signoff` failed. The top of C0 is being judged again
-  with the partition's new report. `make handoff`, the release runs and the tag wait for both reruns.
+  reads the C0 partition's failed report, and so `make signoff` failed.
+- Reruns of both C0 levels with the tripled time-outs had no verdict when the session ended: the top had
+  passed everything but `levels`, and the partition everything but its constraint audit, which was still
+  running after 100 minutes (r4). The cure is most likely in the C0 constraints, where `clk` and
+  `ring_clk` have no common period (STA-1010); that would make C0's rounds again.
+- `make handoff-A0 handoff-B0` wrote A0's and B0's hand-off with the spare lists. C0's hand-off, the
+  release runs and the tag wait for C0's sign-off.
 - Every own check passed at A0, B0 and C0 in r4: scan shift, four-state reset, flat timing, layout
   figures, spare cells and changed-cell counts, and all 21 + 2 fault cases of the own checks.
 
