@@ -51,7 +51,11 @@ Both reruns were started from commit a98cec4 on the same build, the partition at
 report, and the partition had passed its 25 other checks again but was still in the constraint audit of
 func mode, which it began at 04:08. Its audit table then held 12,625 rows, against 23,791 in A0's
 finished audit, and grew by under 700 rows in its last hour, so it would not end before the session did.
-Neither rerun has a verdict in this record. The audit passed at release 1.2 inside the 60-minute
+The partition's func-mode audit table was complete at 05:53 (23,791 rows, as
+A0's), but the run had no verdict at 06:27. The top's rerun ended at 06:10 with SIGNOFF FAIL, 27 passed;
+``power``, ``ir`` and ``levels`` failed unrun, because the partition's new report did not exist yet
+(``macro.report: there is no file build/signoff/l2re_part_c0_r2/report.json``). It was started too early
+and must be run again once the partition's rerun has a verdict. The audit passed at release 1.2 inside the 60-minute
 time-out. Why it is slower on the base with spares was not found. Since ``clk`` and ``ring_clk`` are
 asynchronous, a common period for them (or constraints that spare the timer the search) is the likely
 cure, and it is a change of the C0 constraints, so C0's rounds would be made again.

@@ -30,9 +30,10 @@ laid A0 out again with the spares and made B0 and C0 again from the new base by 
   (`patience = 3`). The four items stand in `signoff/pending`.
 - `l2re_top` and `l2re_top_b0` give SIGNOFF PASS (r4). `l2re_top_c0` failed only `levels`, because it
   reads the C0 partition's failed report, and so `make signoff` failed.
-- Reruns of both C0 levels with the tripled time-outs had no verdict when the session ended: the top had
-  passed everything but `levels`, and the partition everything but its constraint audit, which was still
-  running after 100 minutes (r4). The cure is most likely in the C0 constraints, where `clk` and
+- Reruns of both C0 levels with the tripled time-outs did not close C0. The partition's rerun had passed
+  every other check again and had no verdict after three hours, its constraint audit of func mode having
+  taken about 105 minutes. The top's rerun, started before that report existed, failed `power`, `ir` and
+  `levels` unrun for the missing partition report and passed everything else (r4). The cure is most likely in the C0 constraints, where `clk` and
   `ring_clk` have no common period (STA-1010); that would make C0's rounds again.
 - `make handoff-A0 handoff-B0` wrote A0's and B0's hand-off with the spare lists. C0's hand-off, the
   release runs and the tag wait for C0's sign-off.
