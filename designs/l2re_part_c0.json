@@ -25,8 +25,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.9091,
-      "target_ns": 0.9091
+      "period_ns": 0.9090909,
+      "target_ns": 0.9090909
     },
     {
       "port": "ring_clk",
@@ -64,17 +64,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +period_ns=0.9091",
-      "+test=range +period_ns=0.9091",
-      "+test=reset_main +period_ns=0.9091",
-      "+test=reset_ring +period_ns=0.9091",
-      "+test=credit +period_ns=0.9091",
-      "+test=review +period_ns=0.9091",
-      "+test=late_review +period_ns=0.9091",
-      "+test=counterexample +period_ns=0.9091",
-      "+test=registers +period_ns=0.9091",
-      "+test=random +seed=1 +period_ns=0.9091",
-      "+test=random +seed=2 +period_ns=0.9091"
+      "+test=workload +period_ns=0.9090909",
+      "+test=range +period_ns=0.9090909",
+      "+test=reset_main +period_ns=0.9090909",
+      "+test=reset_ring +period_ns=0.9090909",
+      "+test=credit +period_ns=0.9090909",
+      "+test=review +period_ns=0.9090909",
+      "+test=late_review +period_ns=0.9090909",
+      "+test=counterexample +period_ns=0.9090909",
+      "+test=registers +period_ns=0.9090909",
+      "+test=random +seed=1 +period_ns=0.9090909",
+      "+test=random +seed=2 +period_ns=0.9090909"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_part0"

@@ -88,7 +88,7 @@ check finds the same chain lengths in both.
 Revision C0
 ===========
 
-C0 differs from B0 in the period of the main clock in func mode (909.1 ps,
+C0 differs from B0 in the period of the main clock in func mode (909.0909 ps,
 1.1 GHz; scan shift and the ring clock as before) and in the cells that its
 timing ECO rounds changed on the routed B0 databases (run e7, ``make c0``):
 cells swapped to SLVT and a few sized, nothing added, moved or removed. You
@@ -102,7 +102,7 @@ clock trees are B0's.
    * - item
      - C0
    * - ``clk`` in func mode
-     - 909.1 ps (1.1 GHz)
+     - 909.0909 ps (1/1.1 GHz)
    * - database
      - the routed B0 databases after the C0 rounds, run e7 (``make c0``)
    * - sign-off configurations
@@ -148,7 +148,7 @@ What differs in the views:
   the whole outline. Its Liberty views at the three corners are written from
   the C0 database and its extracted wires, one corner a session, as for A0
   and B0.
-- The written constraints of func mode have ``clk`` at 909.1 ps and the port
+- The written constraints of func mode have ``clk`` at 909.0909 ps and the port
   delays at the same shares of that period (see Port budgets). Shift mode is
   unchanged.
 - The hand-off holds each round's changed-instance report, all rounds against
@@ -338,7 +338,7 @@ ring ports against it.
 ===============  ============  ============  ============  ============
 clock            func, A0      func, B0      func, C0      shift
 ===============  ============  ============  ============  ============
-``clk``          1041.6 ps     1000 ps       909.1 ps      5 ns
+``clk``          1041.6 ps     1000 ps       909.0909 ps   5 ns
 ``ring_clk``     5 ns          5 ns          5 ns          5 ns
 ===============  ============  ============  ============  ============
 

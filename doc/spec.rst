@@ -781,8 +781,11 @@ clock         func        shift       drives
                                       side
 ============  ==========  ==========  =========================================
 
-In revision B0, ``clk`` is 1000 ps in func mode, and in C0 909.1 ps. In shift mode ``scan_en`` is
-held at 1 and both clocks run at 200 MHz. In func mode ``scan_en`` is 0.
+In revision B0, ``clk`` is 1000 ps in func mode, and in C0 1/1.1 GHz
+(909.0909 ps). C0's period is written to full precision, because eleven such
+periods then equal two of ``ring_clk`` and the timer finds their common period.
+In shift mode ``scan_en`` is held at 1 and both clocks run at 200 MHz. In func
+mode ``scan_en`` is 0.
 
 The setup uncertainty is 30 ps and the hold uncertainty 8 ps, on both clocks in
 both modes. The derates are 5% early and late on cells and nets, and 10% on
@@ -1225,7 +1228,7 @@ start and by closing A0 with that margin where it is cheap.
 Speed grade C0
 ==============
 
-C0 raises the main clock to 1.1 GHz (909.1 ps) in func mode by timing ECO
+C0 raises the main clock to 1.1 GHz (909.0909 ps) in func mode by timing ECO
 rounds on the routed B0 databases of both levels, under the rules of B0: the
 same items are frozen, all rounds together may change at most 4% of a level's
 standard cells, counted as for B0 against the B0 database, and every other

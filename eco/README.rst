@@ -105,7 +105,7 @@ streamed again needs its own run again before the top's.
 Revision C0 timing ECO
 ======================
 
-Revision C0 is a faster speed grade of the same design: the main clock runs at 1.1 GHz (909.1 ps) in func
+Revision C0 is a faster speed grade of the same design: the main clock runs at 1.1 GHz (909.0909 ps) in func
 mode, with the scan shift and the ring clock unchanged. It is made by timing ECO rounds on the routed B0
 databases of both levels under the same rules as B0: function, floorplan, pins, macros, power grid and
 clock tree stay, and all rounds together may resize, add or move at most 4% of a level's standard cells,
@@ -187,7 +187,7 @@ Sign-off
 --------
 
 ``signoff/l2re_part_c0.toml`` and ``signoff/l2re_top_c0.toml`` hold the A0 limits with the main clock at
-0.9091 ns in func mode and pass ``L2RE_REVISION = C0`` to the constraints. Their ``[frozen]`` start is
+0.9090909 ns in func mode and pass ``L2RE_REVISION = C0`` to the constraints. Their ``[frozen]`` start is
 B0's routed checkpoint before fill (``eco_2_route.def``). The design files ``designs/l2re_part_c0.json``
-and ``design_c0.json`` give the bench the 0.9091 ns clock. As for B0, the build folder is passed relative to
+and ``design_c0.json`` give the bench the 0.9090909 ns clock. As for B0, the build folder is passed relative to
 the project (``-D build=...``) and the top reads the partition's C0 report (``-D part_report=...``).

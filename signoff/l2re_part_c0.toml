@@ -1,5 +1,5 @@
 # Partition l2re_part, revision C0 at 1.1 GHz: sign-off of the timing ECO
-# The limits are those of signoff/l2re_part.limits.toml with the main clock's period at 0.9091 ns.
+# The limits are those of signoff/l2re_part.limits.toml with the main clock's period at 0.9090909 ns.
 kind = "block"
 # At 909.1 ps the timer finds no common period of clk and ring_clk (STA-1010), and the constraint audit of
 # func mode runs about an hour. In run r4 it passed the command's 60-minute time-out with six sign-off runs
@@ -57,7 +57,7 @@ vars = { L2RE_REVISION = "C0" }
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.9091
+period_ns = 0.9090909
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]

@@ -1,5 +1,5 @@
 # Top level l2re_top, revision C0 at 1.1 GHz: sign-off of the timing ECO
-# The limits are those of signoff/l2re_top.limits.toml with the main clock's period at 0.9091 ns. The power
+# The limits are those of signoff/l2re_top.limits.toml with the main clock's period at 0.9090909 ns. The power
 # grid is frozen, so the feed points of A0 hold.
 include = ["signoff/l2re_top.power.toml"]
 kind = "block"
@@ -66,7 +66,7 @@ vars = { L2RE_REVISION = "C0" }
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.9091
+period_ns = 0.9090909
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]

@@ -19,7 +19,8 @@ if {$mode ne "func"} {
 } elseif {$revision eq "B0"} {
   set clk_period 1000.0
 } elseif {$revision eq "C0"} {
-  set clk_period 909.1
+  # 1/1.1 GHz to full precision: eleven periods equal two of ring_clk, a common period the timer finds
+  set clk_period [expr {1.0e6 / 1100.0}]
 } else {
   set clk_period 1041.6
 }
