@@ -3,9 +3,9 @@
 # grid is frozen, so the feed points of A0 hold.
 include = ["signoff/l2re_top.power.toml"]
 kind = "block"
-# At 909.1 ps the timer finds no common period of clk and ring_clk (STA-1010), and the constraint audit of
-# func mode runs about an hour. In run r4 it passed the command's 60-minute time-out with six sign-off runs
-# side by side and failed unrun, so every tool's time-out is tripled here. No limit changes.
+# The constraint audit of func mode runs longest at C0. At 909.1 ps it passed the command's 60-minute
+# time-out in run r4 (STA-1010). At 1/1.1 GHz the timer finds the common period, but the partition's audit
+# alone still took over 60 minutes (run a1), so every tool's time-out is tripled here. No limit changes.
 patience = 3
 kit = "asap7"
 cells = 20000
