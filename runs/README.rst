@@ -106,6 +106,9 @@ r4     l2re_part  C0 sign-off   +11.9     0         +10.4    0         0      4,
 r4     l2re_top   sign-off      +92.8     0         +11.5    0         0      2,602     r4_release
 r4     l2re_top   B0 sign-off   +72.0     0         +11.5    0         0      2,602     r4_release
 r4     l2re_top   C0 sign-off   +20.2     0         +11.5    0         0      2,602     r4_release
+a1     l2re_part  C0 audit      n/a       n/a       n/a      n/a       n/a    n/a       a1_c0_period
+r5     l2re_part  C0 final      -0.2      -0.3      +10.5    0         0      n/a       r5_release
+r5     l2re_top   C0 final      +10.8     0         +13.0    0         0      n/a       r5_release
 =====  =========  ============  ========  ========  =======  ========  =====  ========  ================
 
 Trial rows (C0 trial) give the round's estimate before routing, on extracted wires for unchanged nets and
