@@ -43,19 +43,19 @@ l2re_part_c0,bench_release_first_request_cycles,11
 l2re_part_c0,bench_release_overhead_cycles,11
 l2re_part_c0,bench_store_hit_rate_pct,100
 l2re_part_c0,bench_store_new_page_rate_pct,50
-l2re_part_c0,cell_area_um2,4456.23
+l2re_part_c0,cell_area_um2,4535.85
 l2re_part_c0,core_area_um2,10354.8
 l2re_part_c0,die_area_um2,10835.5
 l2re_part_c0,excepted_endpoints,326
 l2re_part_c0,exceptions,11
-l2re_part_c0,hold_slack_ns,0.008698
-l2re_part_c0,max_delays_ns,5.9091
-l2re_part_c0,period_ns,0.9091
-l2re_part_c0,power_mw,19.4646
-l2re_part_c0,setup_slack_ns,0.012252
+l2re_part_c0,hold_slack_ns,0.009193
+l2re_part_c0,max_delays_ns,5.90909
+l2re_part_c0,period_ns,0.909091
+l2re_part_c0,power_mw,19.4661
+l2re_part_c0,setup_slack_ns,0.012105
 l2re_part_c0,synth_cells,27414
 l2re_part_c0,timed_endpoints,21400
-l2re_part_c0,wire_length_um,259188
+l2re_part_c0,wire_length_um,260237
 l2re_top,bench_duplicate_release_overhead_cycles,10
 l2re_top,bench_flush_release_overhead_cycles,10
 l2re_top,bench_release_first_request_cycles,11
