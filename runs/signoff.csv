@@ -100,16 +100,16 @@ l2re_top_c0,bench_release_first_request_cycles,11
 l2re_top_c0,bench_release_overhead_cycles,11
 l2re_top_c0,bench_store_hit_rate_pct,100
 l2re_top_c0,bench_store_new_page_rate_pct,50
-l2re_top_c0,cell_area_um2,2556.69
+l2re_top_c0,cell_area_um2,2601.51
 l2re_top_c0,core_area_um2,62419.7
 l2re_top_c0,die_area_um2,63580.5
 l2re_top_c0,excepted_endpoints,396
 l2re_top_c0,exceptions,12
-l2re_top_c0,hold_slack_ns,0.010492
+l2re_top_c0,hold_slack_ns,0.011513
 l2re_top_c0,max_delays_ns,10.6364
-l2re_top_c0,period_ns,0.9091
-l2re_top_c0,power_mw,96.3974
-l2re_top_c0,setup_slack_ns,0.014851
+l2re_top_c0,period_ns,0.909091
+l2re_top_c0,power_mw,96.4016
+l2re_top_c0,setup_slack_ns,0.016906
 l2re_top_c0,synth_cells,13338
 l2re_top_c0,timed_endpoints,16892
-l2re_top_c0,wire_length_um,176146
+l2re_top_c0,wire_length_um,179582
