@@ -109,6 +109,17 @@ r4     l2re_top   C0 sign-off   +20.2     0         +11.5    0         0      2,
 a1     l2re_part  C0 audit      n/a       n/a       n/a      n/a       n/a    n/a       a1_c0_period
 r5     l2re_part  C0 final      -0.2      -0.3      +10.5    0         0      n/a       r5_release
 r5     l2re_top   C0 final      +10.8     0         +13.0    0         0      n/a       r5_release
+r6     l2re_part  sign-off      +53.2     0         +9.9     0         0      4,537     r6_release
+r6     l2re_part  B0 sign-off   +40.7     0         +9.9     0         0      4,537     r6_release
+r6     l2re_part  C0 sign-off   +12.1     0         +9.2     0         0      4,536     r6_release
+r6     l2re_top   sign-off      +92.8     0         +11.5    0         0      2,602     r6_release
+r6     l2re_top   C0 sign-off   +16.9     0         +11.5    0         0      2,602     r6_release
+r7     l2re_part  sign-off      +53.2     0         +9.9     0         0      4,537     r7_release
+r7     l2re_part  B0 sign-off   +40.7     0         +9.9     0         0      4,537     r7_release
+r7     l2re_part  C0 sign-off   +12.1     0         +9.2     0         0      4,536     r7_release
+r7     l2re_top   sign-off      +92.8     0         +11.5    0         0      2,602     r7_release
+r7     l2re_top   B0 sign-off   +72.0     0         +11.5    0         0      2,602     r7_release
+r7     l2re_top   C0 sign-off   +16.9     0         +11.5    0         0      2,602     r7_release
 =====  =========  ============  ========  ========  =======  ========  =====  ========  ================
 
 Trial rows (C0 trial) give the round's estimate before routing, on extracted wires for unchanged nets and
