@@ -962,6 +962,24 @@ module l2re_tb;
       overhead_worst = overhead;
     end
 
+    $display("workload: one-segment records behind a 64-segment record on port 0");
+    backed_up_queue(first_cycles, overhead);
+    if (first_cycles > first_worst) begin
+      first_worst = first_cycles;
+    end
+    if (overhead > overhead_worst) begin
+      overhead_worst = overhead;
+    end
+
+    $display("workload: pages in buffer and summary among trimmed ways, all four ports");
+    trimmed_ways(first_cycles, overhead);
+    if (first_cycles > first_worst) begin
+      first_worst = first_cycles;
+    end
+    if (overhead > overhead_worst) begin
+      overhead_worst = overhead;
+    end
+
     $display("FIGURE store_hit_rate_pct %0d", hit_rate);
     $display("FIGURE store_new_page_rate_pct %0d", spread_rate < stride_rate ? spread_rate : stride_rate);
     $display("FIGURE release_first_request_cycles %0d", first_worst);
@@ -974,6 +992,58 @@ module l2re_tb;
           $sformatf("first request %0d cycles after the release, limit 16", first_worst));
     check(overhead_worst >= 0 && overhead_worst <= 40,
           $sformatf("release overhead %0d cycles, limit 40", overhead_worst));
+  endtask
+
+  // Store one segment and let it settle alone
+  task automatic put_store_alone(int bank, logic [PAGE_W-1:0] page, int segment);
+    put_store(bank, page, segment);
+    wait_stores();
+    tick(12);
+  endtask
+
+  // Fill the queue with a 64-segment record, then feed it one-segment records
+  // The walker's 150 records reach the queue at one per cycle while the link
+  // drains the long record, so the queue's port must serve them at the link's
+  // rate once its SRAMs run empty.
+  task automatic backed_up_queue(output int first_cycles, output int overhead);
+    watchdog_cycles += 4000;
+    for (int set = 0; set < 150; set++) begin
+      put_store_alone(0, page_at(1200, set), set % 64);
+    end
+    for (int segment = 0; segment < 64; segment++) begin
+      put_store(0, page_at(1201, 150), segment);
+    end
+    wait_stores();
+    tick(12);
+    for (int index = 1; index < 16; index++) begin
+      put_store_alone(0, page_at(1201, 150 + index), index);
+    end
+    tick(40);
+    measure_release("backed-up queue scope release", OP_SCOPE, '0, '0, first_cycles, overhead);
+  endtask
+
+  // Hold pages in a buffer entry and a summary way between sets whose ways the
+  // first pass trims
+  // The walker visits the trimmed sets without a record, and the merge must go
+  // on with the other partitions' records meanwhile.
+  task automatic trimmed_ways(output int first_cycles, output int overhead);
+    watchdog_cycles += 4000;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int set = 64 * bank + 8; set < 64 * bank + 24; set++) begin
+        put_store_alone(bank, page_at(1300, set), set % 64);
+      end
+      for (int set = 64 * bank; set < 64 * bank + 8; set++) begin
+        put_store_alone(bank, page_at(1301, set), set % 64);
+      end
+      for (int set = 64 * bank + 24; set < 64 * bank + 32; set++) begin
+        put_store_alone(bank, page_at(1301, set), set % 64);
+      end
+      for (int set = 64 * bank + 8; set < 64 * bank + 24; set++) begin
+        put_store_alone(bank, page_at(1300, set), set % 64);
+      end
+    end
+    tick(40);
+    measure_release("trimmed-way scope release", OP_SCOPE, '0, '0, first_cycles, overhead);
   endtask
 
   // Test range releases and migrations
@@ -1235,6 +1305,8 @@ module l2re_tb;
     end
     wait_link_up();
 
+    reset_id_reads();
+
     $display("reset_main: short reset with requests outstanding and credit starved");
     link.done_min = 20;
     link.done_max = 60;
@@ -1268,6 +1340,69 @@ module l2re_tb;
       ring_expect_read(bank, 1, sb.stores[bank], '1, "stores accepted since reset");
     end
     ring_expect_read(4, 2, sb.releases_completed, '1, "releases completed since reset");
+  endtask
+
+  // Read each node's id with a main reset at every clk offset across the read
+  // A read that meets the reset must come back with the id or with the error
+  // flag, never served with other data.
+  task automatic reset_id_reads();
+    int number;
+    int accepted;
+    int span;
+    int served;
+    int flagged;
+    longint start;
+    logic [RING_W-1:0] frame;
+    logic [31:0] identity;
+
+    $display("reset_main: id reads of every node with a main reset at every offset");
+    for (int node = 0; node < 5; node++) begin
+      identity = node == 4 ? 32'h4c54_0000 : {16'h4c32, 8'd16, 6'd0, 2'(node)};
+      while (!main_up) begin
+        tick();
+      end
+
+      // Time the read without a reset
+      accepted = ring_accepted;
+      ring_send(ring_frame(1'b0, node, 0, '0), number);
+      while (ring_accepted == accepted) begin
+        tick();
+      end
+      start = cycle;
+      ring_wait(number, frame);
+      span = int'(cycle - start);
+      watchdog_cycles += 300 * (span + 21);
+
+      // Assert the reset d cycles after the frame entered, for every d up to 20 cycles past its return
+      // The ring's phase against clk moves the service by a few cycles from read to read.
+      served = 0;
+      flagged = 0;
+      for (int offset = 0; offset <= span + 20; offset++) begin
+        while (!main_up) begin
+          tick();
+        end
+        accepted = ring_accepted;
+        ring_send(ring_frame(1'b0, node, 0, '0), number);
+        while (ring_accepted == accepted) begin
+          tick();
+        end
+        tick(offset);
+        main_reset_left = 4 + offset % 5;
+        ring_wait(number, frame);
+        if (frame[2]) begin
+          flagged++;
+        end else begin
+          served++;
+          check(frame[35:4] == identity,
+                $sformatf("node %0d id read with a main reset %0d cycles in came back served with %h",
+                          node, offset, frame[35:4]));
+        end
+      end
+      $display("  node %0d: %0d reads served, %0d with the error flag, over %0d offsets", node, served,
+               flagged, span + 21);
+      check(served > 0 && flagged > 0, $sformatf("node %0d: the resets missed the reads' service", node));
+    end
+    wait_link_up();
   endtask
 
   // Reset the ring domain in mid-traffic
