@@ -183,8 +183,13 @@ reason = "four-phase request and acknowledge of the ring bridge, and the main do
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.*"]
-reason = "frame fields held while the request is open, and read data held while the acknowledge is high"
+from = ["u_ring_node.frame"]
+reason = "the frame's write bit, address and data are loaded before the request rises and change only after the ring side has seen the acknowledge or at a ring reset; the main side captures them within four clk cycles of the request, before the next ring edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_bridge.read_hold"]
+reason = "read data is loaded only in the cycle that raises the acknowledge and has no reset, so it holds until the next access's capture, which waits for the ring side to drop this request, also across a main reset"
 
 [[inserted]]
 hold = { scan_en = 0, "u_part*/scan_in*" = 0 }

@@ -107,16 +107,23 @@ module l2re_ring_bridge (
 
   assign reg_valid = strobe;
 
-  // Hold the read data and acknowledge until the request drops
+  // Hold the acknowledge until the request drops
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_hold <= '0;
       acknowledge <= 1'b0;
     end else if (capture) begin
-      read_hold <= reg_rdata;
       acknowledge <= 1'b1;
     end else if (!request_main) begin
       acknowledge <= 1'b0;
+    end
+  end
+
+  // Load the read data only with the acknowledge. A main reset leaves it
+  // alone, because an acknowledge already in the ring-side synchroniser
+  // still completes the frame with this data.
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      read_hold <= reg_rdata;
     end
   end
 

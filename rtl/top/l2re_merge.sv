@@ -10,7 +10,6 @@ module l2re_merge
   input  logic [3:0][MAP_W-1:0]        head_map,
   input  logic [3:0][PAGE_W-1:0]       next_page,
   input  logic [3:0][EPOCH_W-1:0]      label,
-  input  logic [3:0]                   marker_pending,
   output logic [3:0]                   take,
   output logic [3:0]                   marker_take,
   output logic                         select,
@@ -51,7 +50,6 @@ module l2re_merge
   logic [3:0]       chosen;
   logic [3:0]       take_record;
   logic [3:0]       advance;
-  logic             hold;
   logic [PAGE_W-1:0]  win_page;
   logic [MAP_W-1:0]   merged_map;
   logic [EPOCH_W-1:0] win_label;
@@ -100,11 +98,7 @@ module l2re_merge
     end
   end
 
-  // Wait during a walk until every partition still walking shows a head
-  // A walk's records arrive in ascending set order, so holding the merge until
-  // each partition has passed a page lets equal pages meet as heads.
-  assign hold = |(marker_pending & ~head_valid);
-  assign select = out_space & !hold & (candidate != '0);
+  assign select = out_space & (candidate != '0);
   assign take_record = select ? (chosen & candidate) : '0;
   assign marker_take = head_valid & head_marker;
   assign take = take_record | marker_take;

@@ -18,7 +18,6 @@ module l2re_release_sequencer
   input  logic [3:0]                 marker_take,
   input  logic [EPOCHS-1:0]          epoch_idle,
   output logic [3:0][EPOCH_W-1:0]    label,
-  output logic [3:0]                 marker_pending,
   output logic                       cmp_valid,
   output logic [REL_TAG_W-1:0]       cmp_tag,
   input  logic                       cmp_ready,
@@ -35,6 +34,7 @@ module l2re_release_sequencer
   logic [EPOCH_W-1:0]   oldest_epoch;
   logic [EPOCH_W-1:0]   walk_epoch;
   logic [3:0]           cmd_ready_seen;
+  logic [3:0]           marker_pending;
   logic                 accept;
   logic                 complete;
   logic                 send;

@@ -74,7 +74,6 @@ module l2re_top
   logic [3:0]            take;
   logic [3:0]            marker_take;
   logic [3:0][EPOCH_W-1:0] label;
-  logic [3:0]            marker_pending;
 
   // Merge, queue and issue
   logic                  select;
@@ -355,7 +354,6 @@ module l2re_top
     .marker_take      (marker_take),
     .epoch_idle       (epoch_idle),
     .label            (label),
-    .marker_pending   (marker_pending),
     .cmp_valid        (cmp_valid),
     .cmp_tag          (cmp_tag),
     .cmp_ready        (cmp_ready),
@@ -375,7 +373,6 @@ module l2re_top
     .head_map       (head_map),
     .next_page      (next_page),
     .label          (label),
-    .marker_pending (marker_pending),
     .take           (take),
     .marker_take    (marker_take),
     .select         (select),

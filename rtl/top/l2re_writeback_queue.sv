@@ -35,6 +35,8 @@ module l2re_writeback_queue
   logic [2:0]          buffer_count;
   logic [1:0]          buffer_write;
   logic [1:0]          buffer_read;
+  logic [1:0]          input_slot;
+  logic [2:0]          buffer_loads;
   logic [BUFFER_DEPTH-1:0][RECORD_W-1:0] buffer_entry;
   logic [BUFFER_DEPTH-1:0] buffer_clock;
   logic [BUFFER_DEPTH-1:0] buffer_enable;
@@ -44,9 +46,7 @@ module l2re_writeback_queue
   logic                store_ok;
   logic                bypass;
   logic                buffer_from_input;
-  logic                buffer_load;
   logic                buffer_pop;
-  logic [RECORD_W-1:0] buffer_data;
   logic                sram_ce;
   logic                sram_we;
   logic [7:0]          sram_address;
@@ -61,21 +61,25 @@ module l2re_writeback_queue
 
   // Arbitrate the SRAM port
   // A read wins whenever the buffer has a slot that no read already holds,
-  // so the queue drains at the link's rate while the merge waits.
+  // so the queue drains at the link's rate while the merge waits. Once the
+  // SRAMs are empty the merge's record goes to the buffer, also beside the
+  // last read's data in that read's second cycle, so a backed-up queue never
+  // falls to one record per write and read.
   assign stored_empty = (stored_count == 9'd0);
   assign stored_full = stored_count[8];
   assign buffer_slot_free = ({1'b0, buffer_count} + {3'd0, read_pending}) < 4'd4;
   assign read_now = !stored_empty & buffer_slot_free;
-  assign direct_ok = stored_empty & !read_pending & (buffer_count != 3'd4);
+  assign direct_ok = stored_empty & buffer_slot_free;
   assign store_ok = !read_now & !stored_full & !direct_ok;
   assign in_space = !in_valid | direct_ok | store_ok;
   assign in_accept = in_valid & (direct_ok | store_ok);
 
   // Pass a record straight to the issue stage when everything ahead is empty
-  assign bypass = in_valid & direct_ok & (buffer_count == 3'd0) & out_pop;
+  assign bypass = in_valid & direct_ok & (buffer_count == 3'd0) & !read_pending & out_pop;
   assign buffer_from_input = in_valid & direct_ok & !bypass;
-  assign buffer_load = buffer_from_input | read_pending;
+  assign buffer_loads = {2'd0, read_pending} + {2'd0, buffer_from_input};
   assign buffer_pop = out_pop & (buffer_count != 3'd0);
+  assign input_slot = buffer_write + {1'b0, read_pending};
 
   assign sram_we = in_valid & store_ok;
   assign sram_ce = read_now | sram_we;
@@ -127,25 +131,23 @@ module l2re_writeback_queue
       buffer_write <= '0;
       buffer_read <= '0;
     end else begin
-      if (buffer_load) begin
-        buffer_write <= buffer_write + 2'd1;
-      end
+      buffer_write <= buffer_write + buffer_loads[1:0];
       if (buffer_pop) begin
         buffer_read <= buffer_read + 2'd1;
       end
-      if (buffer_load & !buffer_pop) begin
-        buffer_count <= buffer_count + 3'd1;
-      end else if (!buffer_load & buffer_pop) begin
-        buffer_count <= buffer_count - 3'd1;
-      end
+      buffer_count <= buffer_count + buffer_loads - {2'd0, buffer_pop};
     end
   end
 
-  // Register the SRAM read data straight into the buffer slot
-  assign buffer_data = read_pending ? {high_rdata[HIGH_W-1:0], low_rdata} : in_record;
-
+  // Register the SRAM read data straight into its buffer slot, and the
+  // merge's record into the slot behind it
   for (genvar k = 0; k < BUFFER_DEPTH; k++) begin : g_buffer
-    assign buffer_enable[k] = (buffer_load & (buffer_write == 2'(k))) | !rst_n;
+    logic read_load;
+    logic input_load;
+
+    assign read_load = read_pending & (buffer_write == 2'(k));
+    assign input_load = buffer_from_input & (input_slot == 2'(k));
+    assign buffer_enable[k] = read_load | input_load | !rst_n;
 
     l2re_clock_gate u_buffer_gate (
       .clk         (clk),
@@ -159,8 +161,10 @@ module l2re_writeback_queue
     always_ff @(posedge buffer_clock[k]) begin
       if (!rst_n) begin
         entry <= '0;
+      end else if (read_load) begin
+        entry <= {high_rdata[HIGH_W-1:0], low_rdata};
       end else begin
-        entry <= buffer_data;
+        entry <= in_record;
       end
     end
 
@@ -168,7 +172,7 @@ module l2re_writeback_queue
   end
 
   // Offer the oldest record
-  assign out_valid = (buffer_count != 3'd0) | (in_valid & direct_ok);
+  assign out_valid = (buffer_count != 3'd0) | (in_valid & direct_ok & !read_pending);
   assign out_record = (buffer_count != 3'd0) ? buffer_entry[buffer_read] : in_record;
   assign out_map = out_record[MAP_W-1:0];
   assign out_page = out_record[MAP_W +: PAGE_W];
