@@ -614,6 +614,8 @@ sub-bank
                                     stop after three
 ``ring_in_valid``                   0 if the ring is not connected
 ``ring_out_ready``                  1 if the ring is not connected
+``ring_clk``, ``ring_rst_n``        may be left idle, at either level, if the
+                                    ring is not connected
 ==================================  ===========================================
 
 ``wb_credit`` and ``wb_done`` must come from the tag pipeline. If they are tied

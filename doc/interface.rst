@@ -172,7 +172,9 @@ stores                             accepted at
 to pages held in the partition's   one per cycle, also during a release,
 coalescing buffer                  unless a new-page store waits ahead
 each opening a new page            one per two cycles outside walks, while
-                                   the writeback link has credit
+                                   the link's one request per cycle keeps
+                                   up with the early flushes of all four
+                                   sub-banks
 =================================  =========================================
 
 During a walk's first pass a store that opens a new page waits until the pass
@@ -386,9 +388,10 @@ forwards every other frame unchanged.
 =====================================  ========================================
 frame                                  result
 =====================================  ========================================
-write to a writable register           register written, served 1
-write to a read-only or unknown        nothing written, served 1
-address
+write to a writable register           register written, data unchanged,
+                                       served 1
+write to a read-only or unknown        nothing written, data unchanged,
+address                                served 1
 read                                   data replaced by the register value,
                                        served 1, an unknown address reads 0
 any access while the node's main       nothing done, data unchanged, served 1,
@@ -450,7 +453,9 @@ address  name       type  contents
 0x04     errors     ro    dones for an epoch with nothing outstanding
 0x05     status     ro    bit 0 ``wb_link_up``, bits 9:8 open epoch, bits 13:12
                           outstanding releases (0 to 3), bits 23:16 credits
-                          held, other bits 0
+                          held, other bits 0. A credit is held from the cycle
+                          after its ``wb_credit`` pulse, and a request uses
+                          its credit in its ``wb_valid`` cycle.
 0x07     scratch    rw    any value, reset 0
 =======  =========  ====  ====================================================
 
@@ -509,9 +514,9 @@ Records of equal page, equal label and equal segment map that are heads of
 their partitions' streams in the same cycle are combined into one record with
 several bits of ``wb_banks``. Records of one page with different maps are
 never combined, so every sub-bank named in ``wb_banks`` stored that segment.
-Otherwise each record gives its own requests. During a walk the merge waits
-until every partition whose marker is still to come shows a head, so walker
-records of one page usually meet. Among heads of equal page the lowest
+Otherwise each record gives its own requests. The walkers visit the sets in
+ascending order, so walker records of one page often meet, but the merge does
+not wait for them. Among heads of equal page the lowest
 partition goes first. Whether two records of one page are combined, and the
 order of the requests, is free. Records of one page from one partition are
 never combined.

@@ -156,7 +156,8 @@ a 4-bit tag.
 =========  ===================  ==============================================
 
 A range does not wrap. When ``rel_first`` is above ``rel_last`` the range is
-empty. Such a release walks nothing and still completes in its turn.
+empty. Such a release is sent to the partitions as a walk that visits no set,
+and it completes in its turn.
 
 The top accepts a release while at least two of the four epochs are free. It
 gives the release the open epoch, sends its walk to all four partitions, and
@@ -360,14 +361,19 @@ smallest key, ordered by set and then by tag. Among equal keys the lowest
 partition goes first. The heads whose page, label and map all equal those of
 the selected head are combined with it into one record with a 4-bit sub-bank
 mask. Heads of one page with different maps are not combined, so that a
-request never names a sub-bank that did not store its segment. A head that has
-lost eight selections in a row is taken first. If several have, the smallest
-key among them goes first, then the lowest partition.
+request never names a sub-bank that did not store its segment. A record head
+loses a selection in each cycle in which the merge selects a record that does
+not include it. Its count starts again when the head is taken or its partition
+shows no head. A head that has lost eight selections in a row is taken first.
+If several have, the smallest key among them goes first, then the lowest
+partition.
 
-During a walk the merge selects no record in a cycle in which a partition that
-still owes its marker shows no head. A walk's walker records arrive in
-ascending set order, so this lets the records of one page from several
-partitions meet as heads. Markers are taken by the sequencer in any cycle,
+The merge selects a record in every cycle in which a record head is shown and
+the queue has space, during a walk too. It does not wait for a partition that
+shows no head, because such a partition can be visiting sets whose ways the
+first pass has trimmed, and the other partitions' records would stall behind
+it. The walkers visit the sets in ascending order, so records of one page from
+several partitions often meet as heads. Markers are taken by the sequencer in any cycle,
 return their record credit like any record, and never enter the queue. The
 compares of the next heads are made one cycle ahead for every pair, and the
 advance of each head picks the result, which keeps the 29-bit compares out of
@@ -376,9 +382,13 @@ the one-cycle select loop.
 The writeback queue holds 256 records of 128 bits in two ``sram_256x64`` that
 share one address. A queued record uses 99 bits (page 29, map 64, mask 4,
 label 2). The queue is first in, first out. A four-entry output buffer takes
-records directly from the merge only while the SRAMs are empty. A read of the
-SRAMs wins the port whenever the output buffer has a free slot, so the link
-stays busy while the merge waits. When the queue is full the merge stops and
+records directly from the merge only while the SRAMs hold no record that is
+still to be read. This includes the cycle in which the last record's read data
+arrives, when the buffer takes the read data and the merge's record behind it.
+A read of the SRAMs wins the port whenever the output buffer has a free slot,
+so the link stays busy while the merge waits. Once the SRAMs have drained, the
+merge's records therefore reach the buffer at one per cycle, and the port never
+alternates between writing and reading one record. When the queue is full the merge stops and
 the partitions' record credits run out.
 
 The issue stage expands the record at the head of the output buffer into one
@@ -428,7 +438,10 @@ The bridge uses a four-phase handshake on two levels, a request from the ring
 side and an acknowledge from the main side, each passed through a two-flop
 synchroniser. The ring side raises the request with the frame's fields held
 stable. The main side strobes the registers once, captures the read data and
-raises the acknowledge. The ring side then drops the request, and the main
+raises the acknowledge. The read data register is loaded only in that cycle and
+is not cleared by a main reset, so a frame whose acknowledge is already on its
+way to the ring side when the main domain enters reset is served with the data
+that was read. The ring side then drops the request, and the main
 side drops the acknowledge. A new access starts only when both are low. A
 toggle handshake was not used, because it loses its state when only one side
 is reset.
@@ -541,7 +554,7 @@ What the models leave out
   It has no resets, no ``wb_link_up``, no release tags (order is checked on
   the epochs), no register ring, and no queue SRAMs or output buffer.
 * In the message model the merge may take heads in any order. The selection
-  order, the wait for heads during a walk and the starvation guard are not
+  order and the starvation guard are not
   checked. The model also joins heads of equal page and label with the OR of
   their maps, where the design joins only equal maps.
 * The pipeline model has one segment per page and one way per set, so the
@@ -713,9 +726,7 @@ The first record can also come from the first pass, which is faster.
 For a range release or a migration the walker must look at every marked set of
 the window before it finds one with a page in range. Each marked set of the
 window whose valid ways hold only pages outside the range costs one cycle.
-During a walk the merge also waits until every partition has shown a record or
-its marker, so the slowest partition sets the pace. The bound for these
-releases is therefore 16 + A cycles, where A is the largest number of such
+The bound for these releases is therefore 16 + A cycles, where A is the largest number of such
 sets in any one partition. The bound for a range with no such set, such as a
 single-page migration with 255 other sets marked by pages in other sets, is
 16 cycles.
@@ -729,6 +740,14 @@ the conditions under which the bound holds, are given once, in the interface
 specification (Release commands and completions). Because D counts each
 sub-bank's copy of a segment, a page dirty in several sub-banks whose heads
 are not combined (their maps differ) stays within the bound.
+
+The bound needs the queue to pass the merge's records on at one per cycle once
+its SRAMs have drained, and the merge to go on while a walking partition shows
+no head. The bench's figure ``release_overhead_cycles`` is the worst of its
+scope releases, and two of them test these points: one-segment records in one
+sub-bank behind a 64-segment record, and pages held in a buffer entry and a
+summary way between sets whose ways the first pass trims, in all four
+sub-banks.
 
 A page held in the coalescing buffer or the victim buffer and also in the
 summary of one partition when the walk starts is requested once for each
@@ -758,7 +777,12 @@ port, on spread pages and on pages that all fall into one set. Once the buffer
 is full each new page displaces an entry, which costs the summary one update,
 and updates issue at most every other cycle. The rate is therefore exactly the
 requirement's, with no margin, and any port cycle that the updates lose shows
-at the store port. It holds outside walks while the writeback link has credit.
+at the store port. It holds outside walks while the writeback link's one
+request per cycle keeps up with the early flushes of all four sub-banks. A new
+page of a full set displaces a summary way, which leaves as an early flush, and
+the flushes of all four sub-banks share the link. With new pages of full sets
+on all four ports and one segment in each displaced way, each port therefore
+takes one store per four cycles, which is the link's limit.
 
 * During the first pass of a walk no allocation is made, so new-page stores
   wait for its length (about one cycle for each record that it emits, at most
