@@ -176,7 +176,7 @@ earlier one ``roundN/final/``.
 level    round        limit        step     margin               moves after the swaps
 =======  ===========  ===========  =======  ===================  =========================================
 part     1            1,000 swaps  50       10 ps                threshold swaps and sizing
-part     2            40 swaps     10       5 ps                 none
+part     2            120 swaps    10       5 ps                 none
 top      1            300 swaps    50       10 ps                threshold swaps and sizing
 =======  ===========  ===========  =======  ===================  =========================================
 

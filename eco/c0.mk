@@ -37,18 +37,20 @@ C0_DEPS_l2re_top := $(PART_C0_LEF) $(PART_C0_SLOW_LIB) $(PART_C0_FAST_LIB)
 
 # Rounds of each level
 # Round 1 of the partition swaps up to 1,000 cells to SLVT in steps of 50, most shared failing cone first, then
-# lets the repair swap and size; round 2 swaps at most 80 more, 10 at a time, on the paths that routing left
+# lets the repair swap and size; round 2 swaps at most 120 more, 10 at a time, on the paths that routing left
 # under 5 ps. Swaps move no wire, but the swapped cells' nets are priced on their global routes, so the routed
 # result can lie a little under round 2's estimate. With 40 swaps, round 2 of run r5 stopped at its limit with
-# 36 ends still under 5 ps and routed at -0.2 ps (run record r5). The two rounds stay under 4% of the functional
-# cells. The top needs one round. Run record g1 gives the profile and the trials behind these figures.
+# 36 ends still under 5 ps and routed at -0.2 ps (run record r5). With 80, round 2 of the layout with the
+# mended ring bridge stopped at its limit with 34 ends under 5 ps and routed at +0.1 ps (run record r8). The
+# two rounds stay under 4% of the functional cells. The top needs one round. Run record g1 gives the profile
+# and the trials behind these figures.
 C0_ROUNDS_l2re_part := 1 2
 C0_ROUNDS_l2re_top := 1
 C0_SWAP_LIMIT_l2re_part_1 := 1000
 C0_SWAP_STEP_l2re_part_1 := 50
 C0_SETUP_MARGIN_l2re_part_1 := 10
 C0_MOVES_l2re_part_1 := vt_swap size
-C0_SWAP_LIMIT_l2re_part_2 := 80
+C0_SWAP_LIMIT_l2re_part_2 := 120
 C0_SWAP_STEP_l2re_part_2 := 10
 C0_SETUP_MARGIN_l2re_part_2 := 5
 C0_MOVES_l2re_part_2 :=
