@@ -3294,6 +3294,26 @@ module l2re_tb;
     check(first_cycles >= 0 && first_cycles <= 16 + 240,
           $sformatf("range's first request after %0d cycles, limit 16 + 240 aliasing sets", first_cycles));
     clean_release();
+
+    // Repeat on each port alone, so that the first request waits for that partition's walker
+    for (int bank = 0; bank < 4; bank++) begin
+      $display("range: range release whose window holds 240 sets of out-of-range pages, port %0d alone", bank);
+      for (int set = 0; set < 240; set++) begin
+        put_store(bank, page_at(233, set), set % 64);
+      end
+      put_store(bank, page_at(234, 250), 7);
+      for (int index = 0; index < 16; index++) begin
+        put_store(bank, page_at(235, 240 + index), 1);
+      end
+      wait_stores();
+      wait_quiet();
+      measure_release($sformatf("range release with 240 aliasing sets on port %0d", bank), OP_RANGE,
+                      page_at(234, 0), page_at(234, 250), first_cycles, overhead);
+      check(first_cycles >= 0 && first_cycles <= 16 + 240,
+            $sformatf("port %0d range's first request after %0d cycles, limit 16 + 240 aliasing sets", bank,
+                      first_cycles));
+      clean_release();
+    end
   endtask
 
   // Start and end set windows inside every group of sixteen sets
