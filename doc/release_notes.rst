@@ -7,6 +7,88 @@ clean clone by ``make signoff`` and judged by the sign-off command. Each
 figure below names the run that made it. The table of runs is in
 ``../runs/README.rst``, beside a record of each release run.
 
+Release 1.4
+===========
+
+Release 1.4 is the commit tagged ``release-1.4``. It mends three faults of
+release 1.3 in the RTL of both levels, so A0 was laid out again and B0 and C0
+were made again from it by their ECO scripts, and it closes six gaps in the
+documents. From a clean clone of commit 228bb5e with an empty ``build/`` and
+no other run on the machine, ``make signoff THREADS=4 SIGNOFF_FLAGS=--record``
+rebuilt the three revisions, judged the six configurations and recorded their
+figures (run r8). The sign-off command refuses ``--release`` together with
+``--record``, so the release bars were taken in a second run on the same build,
+on commit 26e4aa6, which adds only the recorded figures: ``make signoff THREADS=4
+SIGNOFF_FLAGS=--release`` passed all six with the release bars and exited 0.
+The commits after 26e4aa6 change documents and records only. Both runs, the
+trial layout v1 and the tests of the mends are in `r8_release.rst
+<../runs/r8_release.rst>`_.
+
+Closed at 1.4
+-------------
+
+* The writeback queue's output buffer takes the merge's record in the cycle
+  in which the last stored record's read data arrives, behind that data, so
+  one-segment records leave at one per cycle once the SRAMs have drained. A
+  scope release of 229 dirty pairs in one sub-bank behind a 64-segment record
+  ended at +336 against the bound of +269 and now has an overhead of 9 cycles.
+* The merge selects in every cycle in which a head is shown and the queue has
+  space, also while a walking partition shows no head. A scope release of 128
+  pairs among trimmed ways in all four sub-banks ended at +189 against +168
+  and now has an overhead of 17 cycles, the bench's worst.
+* The ring bridge's read data register has no reset and loads only with the
+  acknowledge, in all five nodes. An id read with a main reset at any
+  ``clk`` offset now returns the id or the error flag; on 1.3 it could return
+  served with data 0. The crossing waivers of scheme ``qualified`` name only
+  the frame register and the read data register, each with a reason that
+  holds across both resets.
+* The 240-set aliasing range release also runs on each port alone, which
+  kills the top's mutant 105 that the merge's old wait had hidden.
+* SIGNOFF PASS at ``l2re_part`` (28 passed), ``l2re_top`` (29),
+  ``l2re_part_b0`` (29), ``l2re_top_b0`` (30), ``l2re_part_c0`` (29) and
+  ``l2re_top_c0`` (30) with the figures recorded, and 29, 30, 30, 31, 30 and 31 passed with
+  the release bars on 26e4aa6, each report with ``release: true``.
+  Every own check passed at A0, B0 and C0, and so did the 21 + 2 fault cases
+  (r8).
+* C0's partition rounds change 1,238 + 120 = 1,358 instances (3.91% of
+  34,730), after round 2's limit was raised from 80 to 120 swaps, and the
+  top's round 306 (1.76% of 17,412). The SLVT share is 3.6% of the
+  partition's functional cells and 1.7% of the top's. Flat timing of C0 gives
+  setup +1.9 ps in func mode at the slow corner and hold +9.5 ps at the fast
+  corner (r8).
+* The documents now state that an empty range is sent to the partitions as a
+  walk that visits no set, that a write frame returns its data unchanged, from
+  which cycle a credit and a request count in the top's status register, what
+  a lost selection of the merge is, that ``ring_clk`` and ``ring_rst_n`` may
+  idle with no ring connected, and that the new-page rate holds while the
+  link keeps up with the early flushes of all four sub-banks.
+
+The targets table of 1.4, with each figure's run, is in the README.
+
+Open at 1.4
+-----------
+
+* C0's partition keeps +1.9 ps of setup in the flow's own timing and in flat
+  timing (r8). Its rounds used 1,358 of the 1,389 instances that the 4%
+  allows, so 31 remain for any later change of C0.
+* The constraint audit of C0's partition still needs the tripled time-out: 66
+  minutes of func mode in r8 beside the other partitions. The cause was not
+  found.
+* A0's constraints still give the timer's warning of no common period of
+  ``clk`` and ``ring_clk`` (675 warnings STA-1010 in the partition's timing
+  logs, 846 at the top), and A0's partition audit took 52
+  minutes with three runs side by side, close to the 60-minute time-out (r8).
+* The top's spares are 2.41% of its 17,412 functional cells, over the plan's
+  1 to 2%, and the reach holds by 0.8 um in the partition and 2.24 um at the
+  top (r8).
+* The id reads cut by a main reset cannot show a read data register that
+  follows the register file during the reset, because the bridge's register
+  address is then 0, the id register. No mutant of the draw does this.
+* Five mutants of the partition and one of the top survive; each is a
+  survivor of 1.3 under a new number, listed with its reason in the run
+  record.
+* Every other item open at 1.3 stays open (below).
+
 Release 1.3
 ===========
 

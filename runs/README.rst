@@ -120,6 +120,16 @@ r7     l2re_part  C0 sign-off   +12.1     0         +9.2     0         0      4,
 r7     l2re_top   sign-off      +92.8     0         +11.5    0         0      2,602     r7_release
 r7     l2re_top   B0 sign-off   +72.0     0         +11.5    0         0      2,602     r7_release
 r7     l2re_top   C0 sign-off   +16.9     0         +11.5    0         0      2,602     r7_release
+v1     l2re_part  final         +41.4     0         +9.7     0         0      n/a       r8_release
+v1     l2re_part  C0 final      +1.9      0         +9.5     0         0      n/a       r8_release
+v1     l2re_top   final         +71.1     0         +9.5     0         0      n/a       r8_release
+v1     l2re_top   C0 final      +10.4     0         +9.5     0         0      n/a       r8_release
+r8     l2re_part  sign-off      +43.2     0         +8.1     0         0      4,498     r8_release
+r8     l2re_part  B0 sign-off   +30.7     0         +6.8     0         0      4,498     r8_release
+r8     l2re_part  C0 sign-off   +10.6     0         +7.6     0         0      4,498     r8_release
+r8     l2re_top   sign-off      +73.7     0         +9.5     0         0      2,612     r8_release
+r8     l2re_top   B0 sign-off   +51.0     0         +9.5     0         0      2,612     r8_release
+r8     l2re_top   C0 sign-off   +17.0     0         +9.5     0         0      2,612     r8_release
 =====  =========  ============  ========  ========  =======  ========  =====  ========  ================
 
 Trial rows (C0 trial) give the round's estimate before routing, on extracted wires for unchanged nets and

@@ -20,48 +20,56 @@ the design review in [doc/design_review.rst](doc/design_review.rst), the history
 
 ## Release state
 
-Release 1.3 is the commit tagged `release-1.3`. It was signed off by the clean run r7: from a
-clean clone of commit 8ee75bc with an empty `build/` and no other run on the machine,
-`make signoff THREADS=4 SIGNOFF_FLAGS=--release` rebuilt A0, B0 and C0, judged the six configurations
-with the sign-off command's release bars, and exited 0 after 3 h 24 min. The commits after 8ee75bc
-change documents and records only, no input of the build. The record of the run is
-[runs/r7_release.rst](runs/r7_release.rst).
+Release 1.4 is the commit tagged `release-1.4`. It mends three faults of release 1.3: the writeback
+queue paced one-segment records at one per two cycles once its SRAMs ran down, the merge stopped
+while a walking partition showed no head, and a ring read that met a main reset came back served
+with data 0. The RTL of both levels changed, so A0 was laid out again and B0 and C0 were made again
+from it by their ECO scripts. From a clean clone of commit 228bb5e with an empty `build/` and no
+other run on the machine, `make signoff THREADS=4 SIGNOFF_FLAGS=--record` rebuilt the three
+revisions, judged the six configurations and recorded their figures (run r8). The sign-off command
+refuses `--release` together with `--record`, so the release bars were taken in a second run on the
+same build, on commit 26e4aa6, which adds only the recorded figures: `make signoff THREADS=4
+SIGNOFF_FLAGS=--release` passed all six with the release bars and exited 0. The commits after
+26e4aa6 change documents and records only. The record of both runs is
+[runs/r8_release.rst](runs/r8_release.rst).
 
-Closed at 1.3:
+Closed at 1.4:
 
-- SIGNOFF PASS at all six configurations with the release bars, in the one clean run r7:
-  `l2re_part` (29 passed), `l2re_top` (30), `l2re_part_b0` (30), `l2re_top_b0` (31), `l2re_part_c0`
-  (30) and `l2re_top_c0` (31). Their record check compared every recorded figure and passed. Every own
-  check and all 21 + 2 fault cases of the own checks passed (r7).
-- Spare cells in the base layers of both levels: 35 groups and 630 cells in the partition, 28 groups
-  and 420 cells at the top, every input tied, every output open, none changed by B0 or C0 (r4, same
-  in r7).
-- C0 at 1/1.1 GHz: its main period is written to full precision, and the timer's warning of no
-  common period (STA-1010) fell from 509 in r4's audit to none (a1, r7). C0's partition rounds
-  changed 1,302 + 80 = 1,380 instances (3.97%), the top's one round 240 (1.38%); flat timing of C0
-  gives setup +1.0 ps (r7).
-- The hand-off of A0, B0 and C0 with their spare lists (`make handoff` on r7's build).
-- A layout stage that fails after writing its database leaves nothing that make takes as up to date
-  (r4).
+- The writeback queue's output buffer takes the merge's record beside the last read's data, so
+  records pass at one per cycle once the SRAMs have drained; the merge no longer waits for a walking
+  partition that shows no head; the ring bridge's read data register has no reset and loads only with
+  the acknowledge. Three bench tests fail on 1.3 and pass now (run record r8).
+- The crossing waivers of scheme `qualified` name only the frame register and the read data
+  register, each with a reason that holds across both resets.
+- SIGNOFF PASS at all six configurations in r8 with the figures recorded: `l2re_part` (28 passed),
+  `l2re_top` (29), `l2re_part_b0` (29), `l2re_top_b0` (30), `l2re_part_c0` (29) and `l2re_top_c0`
+  (30), and again with the release bars on 26e4aa6: 29, 30, 30, 31, 30 and 31 passed, each report
+  with `release: true` and the record check passed. Every own check and all 21 + 2 fault cases
+  passed (r8).
+- The hand-off of A0, B0 and C0 with their spare lists (`make handoff` on r8's build, each manifest
+  naming 26e4aa6 as clean). The mends were made by a new layout, not by a functional ECO, so no
+  ECO script or patch of a functional change exists.
+- The documents' six gaps: an empty range is sent as a walk that visits no set, a write frame returns
+  its data unchanged, when a credit and a request count in the status register, what a lost selection
+  is, that `ring_clk` and `ring_rst_n` may idle with no ring, and the condition of the new-page rate.
 
-Open at 1.3:
+Open at 1.4:
 
-- C0's partition keeps +1.0 ps of setup in the flow's own timing and in flat timing (r6, r7). Its
-  rounds used 1,380 of the 1,391 instances that the 4% allows, so 11 remain for a later change of C0.
-- The sign-off's constraint audit of C0's partition takes about 85 minutes of func mode alone (run
-  a1), against the command's 60-minute time-out, so the C0 configurations triple every time-out
-  (`patience = 3`). In r7, beside the other partitions, it took 89 minutes of func mode. The
-  cause was not found.
+- C0's partition keeps +1.9 ps of setup in the flow's own timing and in flat timing (r8). Its
+  rounds used 1,358 of the 1,389 instances that the 4% allows, so 31 remain for a later change of C0.
+- The sign-off's constraint audit of C0's partition needs the tripled time-out (`patience = 3`): it
+  took 66 minutes of func mode in r8 beside the other partitions (89 in r7). The cause was not found.
 - A0's constraints still give the timer's warning of no common period of `clk` (1041.6 ps) and
-  `ring_clk` (r7: 675 warnings STA-1010 in the partition's timing logs, 846 at the top). A0's partition
-  audit took 52 and 56 minutes with three runs side by side, close to the command's 60-minute
-  time-out, which A0 does not stretch (r7).
-- The top's spares are 2.42% of its functional cells, over the plan's 1 to 2%, because a reach of
-  30 um over its long strip of cells takes 28 groups (r4, same in r7).
-- The spare reach holds by 0.8 um in the partition and 2.6 um at the top (r4, same in r7).
+  `ring_clk` (r8: 675 warnings STA-1010 in the partition's timing logs, 846 at the top). A0's partition audit took 52 minutes with three runs side by side, close to
+  the command's 60-minute time-out, which A0 does not stretch (r8).
+- The top's spares are 2.41% of its functional cells, over the plan's 1 to 2%, because a reach of
+  30 um over its long strip of cells takes 28 groups (r8).
+- The spare reach holds by 0.8 um in the partition and 2.2 um at the top (r8).
+- The id reads cut by a main reset cannot show a read data register that follows the register file
+  during the reset, because the bridge's address is then 0, the id register. No mutant does this.
 - Open since 1.0 and 1.1, each explained in the release notes: the placed cell count is 1.74 times
   the specification's "about 90,000"; the design review's finding 3 (duplicates when stores during
-  a walk reallocate an emitted entry) is not fixed; six mutants of the partition and one of the top
+  a walk reallocate an emitted entry) is not fixed; five mutants of the partition and one of the top
   survive, each with its reason; the SRAMs have typical timing views only, so their timing, power
   and drop are estimates; the kit's one set of extraction rules makes the corners' parasitics equal;
   the pipeline model cannot show the need for the owed-fold restriction at its size; the record
@@ -70,50 +78,52 @@ Open at 1.3:
 
 ## Targets and results
 
-Figures from run r7, the clean run of release 1.3, unless another run is named ([runs/README.rst](runs/README.rst)).
-The layout of r7 is byte for byte that of r6, and A0 and B0 gave the same figures in r4. Functional
-cells and spare cells are counted apart: cell counts, shares and the 4% rule use the functional
-cells. Times are at SS, 0.63 V, 100 C with 5% OCV and 30 ps setup uncertainty, hold at SS, TT and FF
-with 8 ps.
+Figures from run r8, the clean run of release 1.4, unless another run is named ([runs/README.rst](runs/README.rst)).
+Functional cells and spare cells are counted apart: cell counts, shares and the 4% rule use the
+functional cells. Times are at SS, 0.63 V, 100 C with 5% OCV and 30 ps setup uncertainty, hold at SS,
+TT and FF with 8 ps.
 
 | target | limit | partition A0 / B0 / C0 | top A0 / B0 / C0 |
 |---|---|---|---|
-| main clock, setup slack | A0 960 MHz (1041.6 ps), B0 1.0 GHz (1000 ps), C0 1/1.1 GHz (909.09 ps), >= 0 | +53.2 / +40.7 / +12.1 ps | +92.8 / +72.0 / +16.9 ps |
-| worst setup path | | `cmd_op[0]` to `walk_op_q[0]` (A0, B0); `u_summary.m_tag_row_q[24]` to `u_record_fifo.entry_q[3][54]` (C0) | `rel_valid` to `u_registers.accepted_count[5]` (A0); `u_issue.issue_map[16]` to `u_issue.issue_page[3]` (B0); `st2_valid` to `u_part2/st_valid` (C0) |
-| hold slack, every corner | >= 0 | +9.9 / +9.9 / +9.2 ps | +11.5 / +11.5 / +11.5 ps |
-| B0 ECO changes | 4% of functional cells per level | 0 instances | 0 instances |
-| C0 changes, all rounds | 4% of functional cells per level | 1,302 + 80 = 1,380 instances, 3.97% of 34,799 | 240 instances, 1.38% of 17,331 |
-| SLVT share of functional cells | 28% at most | 0% / 0% / 3.7% (3.5% after round 1) | 0% / 0% / 1.4% |
-| flat timing, both modes, slow and fast (own check) | slack >= 0 | | func setup at SS +73.5 / +31.9 / +1.0 ps; hold at FF +9.4 ps in every revision; shift setup +685 ps or more |
+| main clock, setup slack | A0 960 MHz (1041.6 ps), B0 1.0 GHz (1000 ps), C0 1/1.1 GHz (909.09 ps), >= 0 | +43.2 / +30.7 / +10.6 ps | +73.7 / +51.0 / +17.0 ps |
+| worst setup path | | `cmd_first[6]` to `walk_first_q[6]` (A0, B0); `u_summary.m_tag_row_q[37]` to `u_record_fifo.entry_q[4][23]` (C0) | `st2_addr[13]` to `u_part2/st_addr[13]` (A0); `u_registers.completed_count[2]` to `u_registers.completed_count[31]` (B0); `cmp_ready` to `u_sequencer.outstanding[0]` (C0) |
+| hold slack, every corner | >= 0 | +8.1 / +6.8 / +7.6 ps | +9.5 / +9.5 / +9.5 ps |
+| B0 ECO changes | 4% of functional cells per level | 1 instance | 0 instances |
+| C0 changes, all rounds | 4% of functional cells per level | 1,238 + 120 = 1,358 instances, 3.91% of 34,730 | 306 instances, 1.76% of 17,412 |
+| SLVT share of functional cells | 28% at most | 0% / 0% / 3.6% (3.3% after round 1) | 0% / 0% / 1.7% |
+| flat timing, both modes, slow and fast (own check) | slack >= 0 | | func setup at SS +62.5 / +21.2 / +1.9 ps; hold at FF +9.5 ps in every revision; shift setup +699 ps or more |
 | ring clock | 200 MHz, asynchronous | met | met |
 | port budgets (store 40%, release 50%, link 45%, ring 50%) | met at the mean clock arrival | met | met |
-| widest port register from its clock's mean | 5% of the period (52.1 / 50.0 / 45.5 ps) | 7.6 / 7.6 ps, `scan_lockup_5` (FF); 8.0 ps, `u_record_fifo.rec_q[26]` (C0, SS) | 15.9 / 15.9 / 15.5 ps, `u_sequencer.cmp_valid` (SS) |
-| utilisation with spares (own figures) | 56% +/- 2 | 55.6% / 55.6% / 55.5% | 15.0% (no target) |
-| utilisation without spares | | 54.6% in every revision | 14.8% |
+| widest port register from its clock's mean | 5% of the period (52.1 / 50.0 / 45.5 ps) | `clk` 20.7 / 20.7 / 20.9 ps, `u_registers.events_q[0]` (SS); `ring_clk` 2.2 ps, `scan_lockup_8` (TT) | `clk` 11.3 / 11.3 / 11.4 ps, `u_issue.wb_seg[4]` (SS); `ring_clk` 1.1 ps, `u_ring_node.frame[3]` (SS) |
+| utilisation with spares (own figures) | 56% +/- 2 | 55.1% in every revision | 15.1% (no target) |
+| utilisation without spares | | 54.1% in every revision | 14.8% |
 | channels between partitions | 10 um at most | n/a | 5.17 um |
-| static IR drop, VDD and VSS | partition 1.8%, top 1.2% per rail | VDD 0.31 / 0.32 / 0.33%, VSS 0.32 / 0.32 / 0.34% | VDD 0.78 / 0.79 / 0.83%, VSS 0.77 / 0.78 / 0.82% |
+| static IR drop, VDD and VSS | partition 1.8%, top 1.2% per rail | VDD 0.31 / 0.32 / 0.33%, VSS 0.32 / 0.32 / 0.34% | VDD 0.77 / 0.79 / 0.83%, VSS 0.77 / 0.78 / 0.82% |
 | routing layers | partition to M6, top to M7 | met | met |
-| placed functional cells | about 90,000 for the block | 34,799 in every revision | 17,331 own; 156,527 with 4 partitions (**1.74x**) |
-| spare cells and ties | 1 to 2% of functional cells (plan) | 35 groups, 560 + 70 = 630, 1.81% | 28 groups, 364 + 56 = 420, **2.42%** |
-| spare reach | partition 20 um, top 30 um | 19.20 um | 27.43 um |
-| spare leakage, typical corner | | 0.066 uW | 0.041 uW |
-| synthesized cells | about 20,000 per partition, 10,000 own at the top | 27,414 | 13,338 |
-| power at the workload, typical corner | | 18.03 / 18.44 / 19.47 mW | 89.11 / 91.19 / 96.40 mW with the partitions |
-| leakage in that power | | 0.277 / 0.277 / 0.298 mW | 0.263 / 0.263 / 0.265 mW, the top's own cells |
+| placed functional cells | about 90,000 for the block | 34,730 (34,739 in C0) | 17,412 own; 156,332 with 4 partitions (**1.74x**) |
+| spare cells and ties | 1 to 2% of functional cells (plan) | 36 groups, 576 + 72 = 648, 1.87% | 28 groups, 364 + 56 = 420, **2.41%** |
+| spare reach | partition 20 um, top 30 um | 19.20 um | 27.76 um |
+| spare leakage, typical corner | | 0.068 uW | 0.041 uW |
+| synthesized cells | about 20,000 per partition, 10,000 own at the top | 27,515 | 13,647 |
+| power at the workload, typical corner | | 18.03 / 18.44 / 19.47 mW | 89.18 / 91.26 / 96.48 mW with the partitions |
+| leakage in that power | | 0.276 / 0.276 / 0.295 mW | 0.263 / 0.263 / 0.265 mW, the top's own cells |
 | die area at RTL freeze | 10,836 um2 partition, 63,581 um2 top | 10,835.5 um2 | 63,580.5 um2 |
 | store hits | one per cycle per sub-bank | 100% | |
 | new-page stores | one per two cycles | 50% | |
-| release to first request | 16 cycles | 11 | |
-| scope release overhead | D + 40 cycles | 11 | |
-| same, page in buffer and summary | D + 40 cycles | 10 | |
+| release to first request | 16 cycles | 10 | |
+| scope release overhead, worst of the bench's scope releases | D + 40 cycles | 17 | |
+| same, one-segment records behind a 64-segment record | D + 40 cycles | 9 | |
+| same, pages in buffer and summary among trimmed ways, four sub-banks | D + 40 cycles | 17 | |
+| same, page in buffer and summary | D + 40 cycles | 9 | |
 | same, displaced way of a buffered page (early flush) | D + 40 cycles | 10 | |
 | coverage, lines / branches | 90% | 100% / 99.6% | 100% / 99.7% |
-| mutants caught, all / control | 85% / 70% | 96.7% / 75% | 100% / 95% |
+| mutants caught, all / control | 85% / 70% | 96.7% / 80% | 100% / 95% |
 
 `make release-figures` prints the placed cells, worst paths, drops, port registers, power and leakage
 from the six sign-off reports; the other layout figures come from the own checks in `make signoff`'s
-log. With the spares, 159,467 cells are placed (1.77x). The surviving mutants, six in the partition
-and one at the top, are each listed with the reason that no specified behaviour shows them.
+log. With the spares, 159,344 cells are placed (1.77x). The surviving mutants, five in the partition
+and one at the top, are each listed with the reason that no specified behaviour shows them
+([runs/r8_release.rst](runs/r8_release.rst)).
 
 ## Building and testing
 
@@ -127,11 +137,13 @@ the placed design gate and the floorplan and scan check, their fault cases, equi
 netlist to the RTL, and the early sign-off of both levels. It takes about 25 minutes on 4 threads.
 
 `make signoff THREADS=4` builds the three revisions from a clean checkout and judges every level:
-the layout takes about 25 minutes, the three partitions' sign-off runs side by side about 1 h 50 min,
-and the three tops' with the own checks about 1 h 15 min (run r7). It needs the machine to itself: its
-peak was 35.7 GiB of the machine's 48 GiB with three sign-off runs side by side (r7), and with
-three more runs beside them memory ran out and the kernel killed one (r6). `SIGNOFF_FLAGS=--release`
-judges the release bars in the same six runs, `--record` records the figures.
+the layout takes about 15 minutes, the three partitions' sign-off runs side by side about 1 h 10 min,
+and the three tops' with the own checks about 40 minutes (run r8; 1 h 50 min and 1 h 15 min in r7).
+It needs the machine to itself: its peak was 33.2 GiB of the machine's 48 GiB with three sign-off
+runs side by side (r8), and with three more runs beside them memory ran out and the kernel killed one
+(r6). `SIGNOFF_FLAGS=--release` judges the release bars in the same six runs, and `--record` records
+the figures. The sign-off command takes only one of the two in a run, so after a change that moves
+the figures, record them first and take the release bars in a second run.
 
 | target | what it does |
 |---|---|
