@@ -38,16 +38,19 @@ Tests
 Each test was run on release 1.3 with the new bench, then on the mended design (``signoff run
 signoff/l2re_top.toml --only bench``):
 
-=====================================================  ===========================  =======================
-test                                                   before the mend              after
-=====================================================  ===========================  =======================
-workload, backed-up queue (sub-bank 0, D = 229)        last request at +336, FAIL   overhead 9 cycles
-workload, trimmed ways (all four sub-banks, D = 128)   +189 with only the queue     overhead 17 cycles
-                                                       mended, FAIL
-reset_main, id reads with a main reset at every        node 0 served with data 0    every read gave the id
-``clk`` offset from the frame's entry to 20 cycles     at offset 14, FAIL           or the error flag
-past its return, every node
-=====================================================  ===========================  =======================
+========================================  ============================================  =============================
+test                                      before the mend                               after
+========================================  ============================================  =============================
+workload, backed-up queue (D = 229)       last request at +336, FAIL                    overhead 9 cycles
+workload, trimmed ways (D = 128)          last request at +189 with the queue mended,   overhead 17 cycles
+                                          FAIL
+reset_main, id reads cut by a main reset  node 0 served with data 0 at offset 14, FAIL  only the id or the error flag
+========================================  ============================================  =============================
+
+The backed-up queue case holds 150 one-segment pages of sub-bank 0 in the summary and a 64-segment page and
+15 one-segment pages in its buffer. The trimmed-way case holds, in each sub-bank, 16 pages in a buffer
+entry and a summary way between 16 pages of other sets. The id reads assert a main reset at every ``clk``
+offset from the frame's entry to 20 cycles past its return, at every node.
 
 After the mends the id reads came back served with the id 40, 34, 29, 26 and 47 times and with the error
 flag 24, 30, 35, 38 and 22 times at nodes 0 to 4, over 64 or 69 offsets each. The bench figure
@@ -67,17 +70,17 @@ Trial layout v1
 v1 built A0, B0 and C0 from the mended RTL in the working tree with ``make c0 THREADS=4``, then the top's
 feed points and ``make own-checks-c0``. The flow's own timing after extraction:
 
-===========================  ==========  ==========  ===============================================
-level and revision           setup (ps)  hold (ps)   changes
-===========================  ==========  ==========  ===============================================
-partition A0                 +41.4       +9.7        34,730 functional cells, 36 spare groups
-partition B0                 +21.2       +9.7        1 instance
-partition C0, round 2 of 80  +0.1        +9.7        1,238 + 80 = 1,318 instances (3.79%)
-partition C0, round 2 of 120 +1.9        +9.5        1,238 + 120 = 1,358 instances (3.91%)
-top A0                       +71.1       +9.5        17,412 functional cells, 28 spare groups
-top B0                       +40.6       +9.5        0 instances
-top C0                       +10.4       +9.5        306 instances (1.76%)
-===========================  ==========  ==========  ===============================================
+============================  ==========  ==========  ===============================================
+level and revision            setup (ps)  hold (ps)   changes
+============================  ==========  ==========  ===============================================
+partition A0                  +41.4       +9.7        34,730 functional cells, 36 spare groups
+partition B0                  +21.2       +9.7        1 instance
+partition C0, round 2 of 80   +0.1        +9.7        1,238 + 80 = 1,318 instances (3.79%)
+partition C0, round 2 of 120  +1.9        +9.5        1,238 + 120 = 1,358 instances (3.91%)
+top A0                        +71.1       +9.5        17,412 functional cells, 28 spare groups
+top B0                        +40.6       +9.5        0 instances
+top C0                        +10.4       +9.5        306 instances (1.76%)
+============================  ==========  ==========  ===============================================
 
 With a limit of 80, the partition's round 2 stopped at its limit with 34 ends still under its 5 ps
 margin. With 120 it stopped with 12 under 5 ps and routed at +1.9 ps, so the limit is now 120 (the 4%
