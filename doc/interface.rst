@@ -226,11 +226,18 @@ empty queue, credit throughout):
   it. This also needs that no store is accepted until the last request.
 
 D counts the dirty segments of each sub-bank separately. It is the number of
-pairs of a segment number and a sub-bank for which a store was accepted at
-that sub-bank's port before the release, with no request naming that pair
-issued between the store and the release. A segment dirty in three sub-banks
-counts three times, even when one request names all three. Stores to one
-segment of one sub-bank count once.
+pairs of a segment number and a sub-bank whose dirty bit is set, or whose
+store still waits in an input register, when the release is accepted. The
+partition sets the bit when it takes the store from its input register. A
+record clears the bits that it carries when it is made: a walk makes its
+records after its release is accepted, and an early flush makes its record
+when the summary displaces its way. A pair whose store is taken while a
+request for it is still to be issued, for example during an earlier walk or
+just before an early flush of its page leaves, therefore counts and is
+requested again. Without such stores, D is the number of pairs stored before
+the release with no request naming the pair issued between the store and the
+release. A segment dirty in three sub-banks counts three times, even when one
+request names all three. Stores to one segment of one sub-bank count once.
 
 The bound also holds for a page that was stored, pushed out of the sub-bank's
 coalescing buffer by newer pages and stored again before the release, also

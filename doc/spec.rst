@@ -48,7 +48,9 @@ Each sub-bank's store port (``stN_valid``, ``stN_addr``, ``stN_ready``)
 passes through the top without a register and enters the partition, which
 registers it. A store sets one dirty bit, the bit of its segment, for its
 page and its sub-bank. Bits are conservative. An ordinary L2 eviction does not
-clear them, and only a writeback request of a release or an early flush does.
+clear them. Only the record of a walk or of an early flush clears them, when
+the record is made, and a store taken after that keeps its bit for the next
+release, even while the record's request is still to be issued.
 
 The partition has two store input registers, the head and the skid behind it.
 A store accepted at a clock edge is in the head in the next cycle, where it
@@ -781,8 +783,9 @@ at the store port. It holds outside walks while the writeback link's one
 request per cycle keeps up with the early flushes of all four sub-banks. A new
 page of a full set displaces a summary way, which leaves as an early flush, and
 the flushes of all four sub-banks share the link. With new pages of full sets
-on all four ports and one segment in each displaced way, each port therefore
-takes one store per four cycles, which is the link's limit.
+on all four ports and one segment in each displaced way, the four ports
+together take one store per cycle, which is the link's limit, and the merge's
+order decides the share of each port.
 
 * During the first pass of a walk no allocation is made, so new-page stores
   wait for its length (about one cycle for each record that it emits, at most

@@ -87,7 +87,7 @@ reason = "four-phase request and acknowledge of the ring bridge, and the main do
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.frame"]
-reason = "the frame's write bit, address and data are loaded before the request rises and change only after the ring side has seen the acknowledge or at a ring reset; the main side captures them within four clk cycles of the request, before the next ring edge"
+reason = "the frame's write bit, address and data are loaded before the request rises and change only after the ring side has seen the acknowledge, after it has ended the request because the main domain dropped ready, or at a ring reset; the main side captures them within four clk cycles of the request, before the next ring edge, and after a main reset it captures nothing until it is ready again, 64 clk cycles later, when the ended request has dropped"
 
 [[crossing]]
 scheme = "qualified"
