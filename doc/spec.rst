@@ -749,7 +749,12 @@ no head. The bench's figure ``release_overhead_cycles`` is the worst of its
 scope releases, and two of them test these points: one-segment records in one
 sub-bank behind a 64-segment record, and pages held in a buffer entry and a
 summary way between sets whose ways the first pass trims, in all four
-sub-banks.
+sub-banks. The bench counts D from its ports: a pair counts from its store
+until the done of a request issued after that store, and the bench checks
+that the release requests every pair that it counts. With no store after the
+release is accepted, the release requests only pairs whose bits were set, so
+the bench's D is at most the interface's and its figure is never below the
+release's true overhead.
 
 A page held in the coalescing buffer or the victim buffer and also in the
 summary of one partition when the walk starts is requested once for each
