@@ -7,6 +7,51 @@ clean clone by ``make signoff`` and judged by the sign-off command. Each
 figure below names the run that made it. The table of runs is in
 ``../runs/README.rst``, beside a record of each release run.
 
+Release 1.5
+===========
+
+Release 1.5 is the commit tagged ``release-1.5``. It changes no RTL, test,
+constraint or layout script. From a clean clone of commit 81972b6 with an
+empty ``build/`` and no other run on the machine, ``make signoff THREADS=4
+SIGNOFF_FLAGS=--release`` rebuilt the three revisions and judged the six
+configurations with the release bars (run r9), and ``make handoff`` wrote the
+three hand-offs. The layout and every figure are r8's, so r8's recorded
+figures stand. The commits after 81972b6 change documents and records only.
+The run is in `r9_release.rst <../runs/r9_release.rst>`_.
+
+Closed at 1.5
+-------------
+
+* The interface specification (Release commands and completions) defines D
+  of the scope release bound as the number of pairs of a segment number and a
+  sub-bank whose dirty bit is set, or whose store waits in an input register,
+  when the release is accepted. It says that the partition sets a bit when it
+  takes the store from its input register and that a record clears its bits
+  when it is made, so a store taken while a request for its pair is still to
+  be issued counts and is requested again. The specification's Stores section
+  says that the record of a walk or an early flush clears the bits, and its
+  Scope release bound section says how the bench counts D and why the bench's
+  figure is never below the true overhead.
+* The specification's Store rates section: with new pages of full sets on all
+  four ports, the four ports together take one store per cycle, the link's
+  limit, and the merge's order decides each port's share.
+* The qualified crossing waiver of the frame register, in the six sign-off
+  configurations, also names the frame's change after the ring side ends a
+  request because the main domain dropped ready; the main side captures
+  nothing until it is ready again, 64 ``clk`` cycles after its reset.
+* SIGNOFF PASS with the release bars at ``l2re_part`` (29 passed),
+  ``l2re_top`` (30), ``l2re_part_b0`` (30), ``l2re_top_b0`` (31),
+  ``l2re_part_c0`` (30) and ``l2re_top_c0`` (31), each report with
+  ``release: true`` and the record check passed; every own check and the
+  21 + 2 fault cases passed (r9).
+
+Open at 1.5
+-----------
+
+Every item open at 1.4 stays open (below). In r9 the constraint audit of A0's
+partition took 42 minutes against its 60-minute time-out and C0's 55 minutes
+under its tripled time-out, with the three partitions side by side.
+
 Release 1.4
 ===========
 

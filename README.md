@@ -20,51 +20,46 @@ the design review in [doc/design_review.rst](doc/design_review.rst), the history
 
 ## Release state
 
-Release 1.4 is the commit tagged `release-1.4`. It mends three faults of release 1.3: the writeback
-queue paced one-segment records at one per two cycles once its SRAMs ran down, the merge stopped
-while a walking partition showed no head, and a ring read that met a main reset came back served
-with data 0. The RTL of both levels changed, so A0 was laid out again and B0 and C0 were made again
-from it by their ECO scripts. From a clean clone of commit 228bb5e with an empty `build/` and no
-other run on the machine, `make signoff THREADS=4 SIGNOFF_FLAGS=--record` rebuilt the three
-revisions, judged the six configurations and recorded their figures (run r8). The sign-off command
-refuses `--release` together with `--record`, so the release bars were taken in a second run on the
-same build, on commit 26e4aa6, which adds only the recorded figures: `make signoff THREADS=4
-SIGNOFF_FLAGS=--release` passed all six with the release bars and exited 0. The commits after
-26e4aa6 change documents and records only. The record of both runs is
-[runs/r8_release.rst](runs/r8_release.rst).
+Release 1.5 is the commit tagged `release-1.5`. It changes no RTL, test, constraint or layout script:
+it corrects three statements of the documents (what D of the scope release bound counts, the store
+rate with new pages of full sets on all four ports, and how the bench counts D) and the reason of the
+frame register's crossing waiver in the six sign-off configurations. From a clean clone of commit
+81972b6 with an empty `build/` and no other run on the machine, `make signoff THREADS=4
+SIGNOFF_FLAGS=--release` rebuilt the three revisions and judged the six configurations with the
+release bars (run r9). It gave r8's layout and figures again, so the figures recorded by r8 stand.
+The commits after 81972b6 change documents and records only. The record is
+[runs/r9_release.rst](runs/r9_release.rst); release 1.4's faults, mends and run are in
+[runs/r8_release.rst](runs/r8_release.rst) and the release notes.
 
-Closed at 1.4:
+Closed at 1.5:
 
-- The writeback queue's output buffer takes the merge's record beside the last read's data, so
-  records pass at one per cycle once the SRAMs have drained; the merge no longer waits for a walking
-  partition that shows no head; the ring bridge's read data register has no reset and loads only with
-  the acknowledge. Three bench tests fail on 1.3 and pass now (run record r8).
-- The crossing waivers of scheme `qualified` name only the frame register and the read data
-  register, each with a reason that holds across both resets.
-- SIGNOFF PASS at all six configurations in r8 with the figures recorded: `l2re_part` (28 passed),
-  `l2re_top` (29), `l2re_part_b0` (29), `l2re_top_b0` (30), `l2re_part_c0` (29) and `l2re_top_c0`
-  (30), and again with the release bars on 26e4aa6: 29, 30, 30, 31, 30 and 31 passed, each report
-  with `release: true` and the record check passed. Every own check and all 21 + 2 fault cases
-  passed (r8).
-- The hand-off of A0, B0 and C0 with their spare lists (`make handoff` on r8's build, each manifest
-  naming 26e4aa6 as clean). The mends were made by a new layout, not by a functional ECO, so no
-  ECO script or patch of a functional change exists.
-- The documents' six gaps: an empty range is sent as a walk that visits no set, a write frame returns
-  its data unchanged, when a credit and a request count in the status register, what a lost selection
-  is, that `ring_clk` and `ring_rst_n` may idle with no ring, and the condition of the new-page rate.
+- The interface specification defines D as the pairs of a segment number and a sub-bank whose dirty
+  bit is set, or whose store waits in an input register, when the release is accepted, and says when a
+  record clears the bits, so that a store taken while a request for its pair is still to be issued
+  counts and is requested again. The specification's Stores and Scope release bound sections agree.
+- The specification's Store rates section gives the four-port figure for new pages of full sets as one
+  store per cycle for the four ports together, shared by the merge's order.
+- The frame register's qualified crossing waiver also names the frame's change after the ring side
+  ends a request because the main domain dropped ready, and why that is safe.
+- SIGNOFF PASS at all six configurations with the release bars in r9: `l2re_part` (29 passed),
+  `l2re_top` (30), `l2re_part_b0` (30), `l2re_top_b0` (31), `l2re_part_c0` (30) and `l2re_top_c0`
+  (31), each report with `release: true` and the record check passed. Every own check and all
+  21 + 2 fault cases passed. `make handoff` wrote A0, B0 and C0, each manifest naming 81972b6 as
+  clean (r9).
 
-Open at 1.4:
+Open at 1.5:
 
-- C0's partition keeps +1.9 ps of setup in the flow's own timing and in flat timing (r8). Its
+- C0's partition keeps +1.9 ps of setup in the flow's own timing and in flat timing (r8, r9). Its
   rounds used 1,358 of the 1,389 instances that the 4% allows, so 31 remain for a later change of C0.
 - The sign-off's constraint audit of C0's partition needs the tripled time-out (`patience = 3`): it
-  took 66 minutes of func mode in r8 beside the other partitions (89 in r7). The cause was not found.
+  took 55 minutes in r9 beside the other partitions (66 in r8, 89 in r7). The cause was not found.
 - A0's constraints still give the timer's warning of no common period of `clk` (1041.6 ps) and
-  `ring_clk` (r8: 675 warnings STA-1010 in the partition's timing logs, 846 at the top). A0's partition audit took 52 minutes with three runs side by side, close to
-  the command's 60-minute time-out, which A0 does not stretch (r8).
+  `ring_clk` (r9: 675 warnings STA-1010 in the partition's timing logs, 846 at the top). A0's
+  partition audit took 42 minutes in r9 and 52 in r8 with three runs side by side, against the
+  command's 60-minute time-out, which A0 does not stretch.
 - The top's spares are 2.41% of its functional cells, over the plan's 1 to 2%, because a reach of
-  30 um over its long strip of cells takes 28 groups (r8).
-- The spare reach holds by 0.8 um in the partition and 2.2 um at the top (r8).
+  30 um over its long strip of cells takes 28 groups (r8, r9).
+- The spare reach holds by 0.8 um in the partition and 2.2 um at the top (r8, r9).
 - The id reads cut by a main reset cannot show a read data register that follows the register file
   during the reset, because the bridge's address is then 0, the id register. No mutant does this.
 - Open since 1.0 and 1.1, each explained in the release notes: the placed cell count is 1.74 times
@@ -78,7 +73,8 @@ Open at 1.4:
 
 ## Targets and results
 
-Figures from run r8, the clean run of release 1.4, unless another run is named ([runs/README.rst](runs/README.rst)).
+Figures from run r8, the clean run of release 1.4, unless another run is named; run r9, the clean run
+of release 1.5, gave every figure of the table again from the same layout ([runs/README.rst](runs/README.rst)).
 Functional cells and spare cells are counted apart: cell counts, shares and the 4% rule use the
 functional cells. Times are at SS, 0.63 V, 100 C with 5% OCV and 30 ps setup uncertainty, hold at SS,
 TT and FF with 8 ps.
