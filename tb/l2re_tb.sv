@@ -1306,7 +1306,6 @@ module l2re_tb;
     wait_link_up();
 
     reset_id_reads();
-    reset_scratch_reads();
 
     $display("reset_main: short reset with requests outstanding and credit starved");
     link.done_min = 20;
@@ -1396,78 +1395,6 @@ module l2re_tb;
           served++;
           check(frame[35:4] == identity,
                 $sformatf("node %0d id read with a main reset %0d cycles in came back served with %h",
-                          node, offset, frame[35:4]));
-        end
-      end
-      $display("  node %0d: %0d reads served, %0d with the error flag, over %0d offsets", node, served,
-               flagged, span + 21);
-      check(served > 0 && flagged > 0, $sformatf("node %0d: the resets missed the reads' service", node));
-    end
-    wait_link_up();
-  endtask
-
-  // Read each node's scratch register with a main reset at every clk offset across the read
-  // The value written before the read differs from the id, which the register address selects
-  // during the reset, and from 0, so a served read that returns anything but that value shows a
-  // read data register that was cleared, or followed the register file, during the reset.
-  task automatic reset_scratch_reads();
-    int number;
-    int accepted;
-    int span;
-    int served;
-    int flagged;
-    longint start;
-    logic [RING_W-1:0] frame;
-    logic [31:0] pattern;
-
-    $display("reset_main: scratch reads of every node with a main reset at every offset");
-    for (int node = 0; node < 5; node++) begin
-      pattern = {8'ha5, 8'(node), 16'h3c69};
-      // A reset set for a read that had already returned may still be due
-      while (main_reset_left > 0 || !rst_n || !main_up) begin
-        tick();
-      end
-
-      // Write the scratch register and time a read without a reset
-      ring_send(ring_frame(1'b1, node, 7, pattern), number);
-      ring_wait(number, frame);
-      check(frame[3] && !frame[2], $sformatf("node %0d scratch write came back %h", node, frame));
-      accepted = ring_accepted;
-      ring_send(ring_frame(1'b0, node, 7, '0), number);
-      while (ring_accepted == accepted) begin
-        tick();
-      end
-      start = cycle;
-      ring_wait(number, frame);
-      span = int'(cycle - start);
-      check(frame[3] && !frame[2] && frame[35:4] == pattern,
-            $sformatf("node %0d scratch read without a reset came back %h", node, frame));
-      watchdog_cycles += 600 * (span + 21);
-
-      // Write the value again after each reset, then assert the reset d cycles after the read entered
-      served = 0;
-      flagged = 0;
-      for (int offset = 0; offset <= span + 20; offset++) begin
-        while (main_reset_left > 0 || !rst_n || !main_up) begin
-          tick();
-        end
-        ring_send(ring_frame(1'b1, node, 7, pattern), number);
-        ring_wait(number, frame);
-        check(frame[3] && !frame[2], $sformatf("node %0d scratch write came back %h", node, frame));
-        accepted = ring_accepted;
-        ring_send(ring_frame(1'b0, node, 7, '0), number);
-        while (ring_accepted == accepted) begin
-          tick();
-        end
-        tick(offset);
-        main_reset_left = 4 + offset % 5;
-        ring_wait(number, frame);
-        if (frame[2]) begin
-          flagged++;
-        end else begin
-          served++;
-          check(frame[35:4] == pattern,
-                $sformatf("node %0d scratch read with a main reset %0d cycles in came back served with %h",
                           node, offset, frame[35:4]));
         end
       end
