@@ -16,8 +16,10 @@ empty ``build/`` and no other run on the machine, ``make signoff THREADS=4
 SIGNOFF_FLAGS=--release`` rebuilt the three revisions and judged the six
 configurations with the release bars (run r9), and ``make handoff`` wrote the
 three hand-offs. The layout and every figure are r8's, so r8's recorded
-figures stand. The commits after 81972b6 change documents and records only.
-The run is in `r9_release.rst <../runs/r9_release.rst>`_.
+figures stand. The commits after 81972b6 change documents and records, and
+add a bench test that was taken out again because the bench is a locked file
+(run r10 failed the lock check), so every input of the sign-off runs is
+81972b6's. The runs are in `r9_release.rst <../runs/r9_release.rst>`_.
 
 Closed at 1.5
 -------------
@@ -39,6 +41,11 @@ Closed at 1.5
   configurations, also names the frame's change after the ring side ends a
   request because the main domain dropped ready; the main side captures
   nothing until it is ready again, 64 ``clk`` cycles after its reset.
+* The weakness listed at 1.4, that the id reads cut by a main reset could
+  not show a bridge read data register that follows the register file in a
+  reset, does not exist: the register files' read data registers are reset
+  to 0, and probe runs of ``test=reset_main`` failed in the id reads on such
+  a bridge and on one that clears its register (probe q1).
 * SIGNOFF PASS with the release bars at ``l2re_part`` (29 passed),
   ``l2re_top`` (30), ``l2re_part_b0`` (30), ``l2re_top_b0`` (31),
   ``l2re_part_c0`` (30) and ``l2re_top_c0`` (31), each report with
@@ -48,7 +55,8 @@ Closed at 1.5
 Open at 1.5
 -----------
 
-Every item open at 1.4 stays open (below). In r9 the constraint audit of A0's
+Every item open at 1.4 stays open (below), except the id reads' weakness,
+which is closed above. In r9 the constraint audit of A0's
 partition took 42 minutes against its 60-minute time-out and C0's 55 minutes
 under its tripled time-out, with the three partitions side by side.
 

@@ -136,6 +136,8 @@ r9     l2re_part  C0 sign-off   +10.6     0         +7.6     0         0      4,
 r9     l2re_top   sign-off      +73.7     0         +9.5     0         0      2,612     r9_release
 r9     l2re_top   B0 sign-off   +51.0     0         +9.5     0         0      2,612     r9_release
 r9     l2re_top   C0 sign-off   +17.0     0         +9.5     0         0      2,612     r9_release
+q1     l2re_top   bench         n/a       n/a       n/a      n/a       n/a    n/a       r9_release
+r10    l2re_part  sign-off      +43.2     0         +8.1     0         0      4,498     r9_release
 =====  =========  ============  ========  ========  =======  ========  =====  ========  ================
 
 Trial rows (C0 trial) give the round's estimate before routing, on extracted wires for unchanged nets and

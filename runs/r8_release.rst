@@ -105,7 +105,9 @@ mutant in order and the read-data survivor of the ring bridge is no longer drawn
 Their reasons stand as written in s9 and m1. None of them is in the logic that this change mended. The
 id reads have one weakness: in a main reset the bridge's register address is cleared to 0, the id
 register, so a read data register that followed the register file during a reset instead of holding
-would still return the id. No mutant of the draw does this, and the bench does not test it.
+would still return the id. No mutant of the draw does this, and the bench does not test it. (Shown
+wrong at release 1.5: the register files' read data registers are reset to 0, and the id reads fail on
+such a bridge; probe q1 in the record of r9 and r10.)
 
 Clean run r8
 ------------

@@ -1,5 +1,5 @@
-r9: release 1.5, documents and one waiver reason
-=================================================
+r9 and r10: release 1.5, documents and one waiver reason
+=========================================================
 
 Release 1.5 changes no RTL, test, constraint or layout script. It corrects three statements of the
 documents and the reason of one crossing waiver:
@@ -83,3 +83,41 @@ run.
 The hand-off wrote A0 (24 files), B0 (26) and C0 (31), each manifest naming commit 81972b6 as clean and
 the sign-off reports with verdict PASS and ``release True``. The pictures in ``doc/images`` are r8's, of the same layout.
 The commits after 81972b6 change documents and records only.
+
+Probe q1: id reads against bad bridges
+--------------------------------------
+
+Release 1.4 listed a weakness found by reasoning: in a main reset the bridge's register address is 0,
+the id register, so a bridge read data register that followed the register file during the reset would
+still return the id, and the id reads of ``test=reset_main`` would not see it. Three copies of the
+project's files (not the repository) ran the bench's ``test=reset_main`` alone, each with
+``signoff run signoff/l2re_top.toml --only bench --out`` a folder of its own, with ``design.json``'s
+list of runs cut to that test:
+
+* Unchanged RTL: passed; the id reads came back served with the id 40, 34, 29, 26 and 47 times at
+  nodes 0 to 4.
+* A read data register that loads the register file also in a reset: FAIL at cycle 7259, node 0 id
+  read with a main reset 14 cycles in came back served with 00000000.
+* A read data register cleared in a reset (release 1.3's fault): the same FAIL at cycle 7259.
+
+The register files' own read data registers (``rdata_q`` in the partition, ``reg_rdata`` at the top)
+are reset to 0, so a bridge register that follows them in a reset holds 0, not the id. The weakness
+does not exist, and the item is closed.
+
+The copies also held a second part of the test, after the id reads: each node's scratch register,
+written with a value unequal to the id and to 0, read with a main reset at every offset. It passed on the
+unchanged RTL (after a mend of its own start, which had sent a write while a reset set for the id reads'
+last read was still due), and with the id reads left out it failed on both bad bridges at cycle 7854
+(node 0, reset 13 cycles in, served with 00000000).
+
+Run r10: the scratch reads in the bench
+---------------------------------------
+
+The scratch reads were committed to the bench, and a clean clone of that commit (tree 3069bd3, now commit
+7f2fc3f) ran ``make signoff THREADS=4 SIGNOFF_FLAGS=--release`` from 09:18. The layout came out as r9's
+(the DEF of all six databases equal once their date lines are left out). All three partition runs failed
+one check, the lock: ``1 of 5 locked files are missing or changed: tb/l2re_tb.sv``. Every other check of
+the three partitions passed, with the record check passed. The bench is one of the locked files, so an
+addition to it cannot be signed off; the run was stopped at 10:48 while the tops ran, and the next commit
+takes the addition out again. The bench, and every other input of the sign-off runs, is again that of
+81972b6, on which r9 passed.

@@ -27,7 +27,9 @@ frame register's crossing waiver in the six sign-off configurations. From a clea
 81972b6 with an empty `build/` and no other run on the machine, `make signoff THREADS=4
 SIGNOFF_FLAGS=--release` rebuilt the three revisions and judged the six configurations with the
 release bars (run r9). It gave r8's layout and figures again, so the figures recorded by r8 stand.
-The commits after 81972b6 change documents and records only. The record is
+The commits after 81972b6 change documents and records, and add a bench test that was taken out
+again because the bench is a locked file (run r10 failed the lock check), so the bench and every
+other input of the sign-off runs are 81972b6's. The record is
 [runs/r9_release.rst](runs/r9_release.rst); release 1.4's faults, mends and run are in
 [runs/r8_release.rst](runs/r8_release.rst) and the release notes.
 
@@ -41,6 +43,11 @@ Closed at 1.5:
   store per cycle for the four ports together, shared by the merge's order.
 - The frame register's qualified crossing waiver also names the frame's change after the ring side
   ends a request because the main domain dropped ready, and why that is safe.
+- The weakness listed at 1.4, that the id reads cut by a main reset could not show a bridge read
+  data register that follows the register file during the reset, does not exist: the register files'
+  own read data registers are reset to 0, so such a bridge returns 0. Probe runs of the bench's
+  `test=reset_main` on a bridge that follows the register file in reset, and on one that clears its
+  register in reset, both failed in the id reads (run record r9).
 - SIGNOFF PASS at all six configurations with the release bars in r9: `l2re_part` (29 passed),
   `l2re_top` (30), `l2re_part_b0` (30), `l2re_top_b0` (31), `l2re_part_c0` (30) and `l2re_top_c0`
   (31), each report with `release: true` and the record check passed. Every own check and all
@@ -60,8 +67,6 @@ Open at 1.5:
 - The top's spares are 2.41% of its functional cells, over the plan's 1 to 2%, because a reach of
   30 um over its long strip of cells takes 28 groups (r8, r9).
 - The spare reach holds by 0.8 um in the partition and 2.2 um at the top (r8, r9).
-- The id reads cut by a main reset cannot show a read data register that follows the register file
-  during the reset, because the bridge's address is then 0, the id register. No mutant does this.
 - Open since 1.0 and 1.1, each explained in the release notes: the placed cell count is 1.74 times
   the specification's "about 90,000"; the design review's finding 3 (duplicates when stores during
   a walk reallocate an emitted entry) is not fixed; five mutants of the partition and one of the top
